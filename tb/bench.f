@@ -1,0 +1,2 @@
+tb/dwh_tb_pkg.sv
+tb/dwh_tb.sv
