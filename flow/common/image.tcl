@@ -1,0 +1,7 @@
+# Picture of a layout from its DEF, drawn offscreen
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+save_image -resolution 0.05 $::env(IMAGE_FILE)

@@ -1,0 +1,21 @@
+# Sign-off: every level rebuilt to GDS and judged by the sign-off command,
+# tile first, then our own checks on the final databases. Outside CI.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+
+signoff: signoff-checks
+
+signoff-tile:
+	$(MAKE) gds-tile abstract-tile
+	signoff run signoff/dwh_tile.toml --out $(SIGNOFF_DIR)/dwh_tile
+
+# The top's levels check reads the tile's report from the folder above.
+signoff-top: signoff-tile
+	$(MAKE) gds-top
+	signoff run signoff/dwh_top.toml --out $(SIGNOFF_DIR)/dwh_top
+
+# Every check runs, and make fails at the end if any of them failed.
+signoff-checks: signoff-top
+	$(MAKE) -k check-floorplan TILE_CHECK_DEF=$(TILE_DIR)/final.def \
+	  equiv-tile equiv-top scan-tile scan-top reset-check slvt gating power flat-timing
