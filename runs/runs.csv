@@ -1,0 +1,24 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,die_um2,record
+first synthesis,dwh_tile,2cd674b,synthesis,,,,,,15327,2408,,01_first_synthesis.rst
+first synthesis,dwh_top,9cde2f3,synthesis,,,,,,53744,63043,,01_first_synthesis.rst
+tile first layout,dwh_tile,2cd674b,place,-4.2,-4.2,18.0,,,16703,,4593,02_tile_first_layout.rst
+tile first layout,dwh_tile,2cd674b,cts,14.6,0,12.7,,,,,4593,02_tile_first_layout.rst
+tile first layout,dwh_tile,2cd674b,route,13.7,0,20.5,0,0,17748,,4593,02_tile_first_layout.rst
+top gap 10 spine 30,dwh_top,9cde2f3,place,-189,,,151672,,,,190531,03_top_floorplan_spacing.rst
+top gap 20 spine 40,dwh_top,9cde2f3,place,-52.6,-3742,25.9,20536,,108903,,224210,03_top_floorplan_spacing.rst
+top gating and inputs,dwh_top,4197a9a,synthesis,-69.8,-2657,,,,57360,100692,,05_top_gating_and_inputs.rst
+top placement run E,dwh_top,b4bae34,place,-7.3,-7.3,20.8,72,,76486,10981,249993,06_top_placement_closure.rst
+top placement clean rebuild,dwh_top,b4bae34,place,-18.4,-18.4,25.2,577,,76467,11003,249993,06_top_placement_closure.rst
+top first clock tree,dwh_top,b4bae34,cts,-43.8,-2150.8,4.2,,,88764,,249993,06_top_placement_closure.rst
+top first global route,dwh_top,b4bae34,grt,-119.7,-18254.6,8.5,1095,,100300,,249993,06_top_placement_closure.rst
+tile finished,dwh_tile,50c7e02,final,18.0,0,9.0,0,0,18931,3100,4593,07_tile_signoff.rst
+top R4 global route,dwh_top,13f1454,grt,-163.2,-9808,-12.7,58,,90569,,249993,08_top_route_attempt.rst
+top R5 detailed route,dwh_top,13f1454,route,-103.7,-43356,-7.6,,449785,88103,,249993,08_top_route_attempt.rst
+top R6 spine 64 um,dwh_top,13f1454,route,-96.6,-3060,-4.0,,200400,88590,,277141,08_top_route_attempt.rst
+port stages,dwh_top,5054f1f,synthesis,-222.7,-35192,,,,61378,101662,,09_tile_port_stages.rst
+tile after assertions left,dwh_tile,5054f1f,final,18.0,0,9.0,0,0,18931,3100,4593,09_tile_port_stages.rst
+top accumulators mid-row,dwh_top,d3c0be3,place,-449.6,-41610,,45362,,85681,,,10_top_routed.rst
+top final floorplan,dwh_top,d3c0be3,place,-807.2,-153190,,74,,82354,,305697,10_top_routed.rst
+top final floorplan,dwh_top,d3c0be3,cts,-209.2,-27141,1.7,,,91221,,305697,10_top_routed.rst
+top final floorplan,dwh_top,d3c0be3,grt,-223.3,-172068,-3.9,130,,101529,,305697,10_top_routed.rst
+top final floorplan,dwh_top,d3c0be3,route,-228.8,-160131,-6.9,,1742,101529,14624,305697,10_top_routed.rst
