@@ -1,0 +1,129 @@
+# Lujanto-DWH
+
+Lujanto-DWH is the domain-wall Dirac hopping engine of a lattice QCD
+accelerator cluster. It applies the 4D hopping term of the Möbius domain-wall
+operator to a sub-lattice, fetching each gauge link once and applying it to
+every fifth-dimension slice of its site. The block is one top level,
+`dwh_top`, with twelve placements of one hardened logic tile, `dwh_tile`, and
+forty 256x128 SRAMs, on ASAP7 at 1.35 GHz. A host fills the input banks over
+a 256-bit fill port, streams links on a 192-bit port, runs jobs through
+AHB-Lite registers and drains the results on a 128-bit port.
+
+![Top level after routing](doc/images/dwh_top.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
+[doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+Figures come from commit d3c0be3 and the RTL of 5054f1f, built with the
+committed scripts, unless a row names another run. The tile's sign-off ran
+on a clean clone of commit 5054f1f. The design is not signed off: the top
+routes with violations and misses timing, as the status below says.
+
+| target (specification) | measured | run |
+|---|---|---|
+| core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | tile sign-off, SIGNOFF PASS |
+| core clock at SS, top | setup -217.7 ps (1,812 of 39,241 endpoints) inside the accumulator banks, hold -5.6 ps at FF; every tile leg meets | top sign-off, slack |
+| fabric clock 400 MHz, asynchronous | crossings bounded by `set_max_delay` with reasons; the crossings check passes | top sign-off, crossings |
+| uncertainty 22 ps setup, 8 ps hold; port budgets | in the SDC of both levels and modes; sdc, constrained and exceptions pass | early sign-off, both levels |
+| SLVT at most 35% of cells | tile 8.7%, top 20.3%, chip 12.3% | `make slvt` on the final netlists |
+| tile utilization 70% | 70.5% | finished tile, floorplan check |
+| channels between tiles at most 12 um | 6 um | floorplan check |
+| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top not yet measured by the sign-off | tile sign-off |
+| idle standard-cell power at most 15% of full load | not measured: the gate-level activity runs did not finish (see runs/) | |
+| six of twelve tiles at most 58% of full load | not measured, as above | |
+| at least 90% of flops behind clock gates | tile 95.2%, top 98.2%, chip 99.6% | `make gating` on the final netlists |
+| sustained workload at least 90% of peak | 96.39% (6,374 cycles against 6,144) | testbench `+test=workload` |
+| gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
+| full scan | tile 4 chains of 1,005 flops; top 16 chains, the 15 clk chains 3,961 to 4,020 flops; every chain flushed | floorplan check, `make scan-tile`, `make scan-top` |
+| about 320,000 cells, 40 SRAMs | 328,701 cells after layout (top 101,529, tile 18,931 x 12) | `make slvt` |
+| sign-off at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on drc, electrical, parasitics and slack, listed in `signoff/pending` | tile: clean clone of 5054f1f; top: routed layout of d3c0be3 |
+
+The tile's sign-off report lines are in `signoff/excerpts/`, and every run
+that decided something has a record in `runs/`.
+
+## Status
+
+The repository holds the specification, the reference model, the full RTL at
+its planned size (12 tiles with two CMAC units each, 40 SRAMs), the
+testbench, constraints for both levels and modes, and the layout flow of both
+levels to GDS.
+
+Closed:
+
+- the tile is laid out to GDS from committed scripts and passes the full
+  sign-off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`);
+- the testbench's ten runs, coverage (99.8% of lines and branches), mutants,
+  gate-level simulation, equivalence with the synthesized netlist and with
+  the RTL pass at the top;
+- the top is routed to GDS from committed scripts, with balanced scan chains,
+  port stages next to every tile, and the floorplan check passing;
+- CI routes both levels and holds the results to `signoff/pending`.
+
+Open, each listed in `signoff/pending` with its figure and cause:
+
+- the top's detailed route leaves 1,742 violations in front of south tiles 1
+  and 2 and in the spine by the accumulator banks (4,219 in a CI rebuild:
+  the route stops at a wall-time limit, so its result depends on the
+  machine's load, which is itself a fault of the flow to mend);
+- the top misses setup by 228.8 ps in the accumulator banks' single-cycle
+  read-modify-write and hold by 6.9 ps at FF;
+- our own equivalence check of the top's layout netlists ends undecided,
+  while the sign-off's equivalence and rtl checks prove them;
+- the power ratios and flat timing across the hierarchy are not measured:
+  the gate-level activity runs were too slow, and extraction refuses the
+  top's shorted layout;
+- the top's first full sign-off run passed lock, size, design, structure,
+  bench, coverage, equiv, gatesim, placement, grid, crossings, power, corners
+  and macros (mutants and rtl passed on a rerun), and failed drc, electrical,
+  parasitics and slack; it hit its own two-hour time-out before routing, lvs,
+  ir, clocks, sdc, constrained, exceptions and levels reported
+  (`signoff/excerpts/dwh_top.txt`);
+- the RTL is not frozen: the accumulator lanes still need a decision.
+
+## Building and testing
+
+The test command, which CI runs from `.ci/run` on a clean clone, is
+
+    make ci
+
+It runs the sign-off command's function checks (lock, design, testbench,
+mutants) at both levels, lays out the tile to routing and the top as far as
+its flow goes, and then runs the floorplan check, the early sign-off on each
+placed database and the equivalence of the last netlists with the RTL.
+
+Other entry points:
+
+| target | what it does |
+|---|---|
+| `make synth-tile`, `make synth-top` | synthesis of each level |
+| `make route-tile`, `make gds-tile`, `make abstract-tile` | tile layout, GDS and views for the top |
+| `make place-top`, `make cts-top` | top layout stages |
+| `make equiv-tile`, `make equiv-top` | equivalence of the last netlists with the RTL |
+| `make scan-tile`, `make scan-top`, `make reset-check` | scan flush through every chain, four-state reset check |
+| `make slvt`, `make gating`, `make power`, `make flat-timing` | our own target scripts |
+| `make check-floorplan` | floorplan and scan rules on both levels |
+| `make model-test` | reference model against its independently computed cases |
+
+The project needs the `signoff` command, which is its sign-off, and the
+synthesis, layout, simulation and equivalence tools listed with their
+versions in [tools/README.rst](tools/README.rst), as well as OpenROAD,
+Verilator, KLayout and Python 3.11. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`. Build results go to `build/`.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
+| `tb/` | the self-checking testbench, unit benches, scan and reset benches, our SRAM and clock-gate models |
+| `model/`, `tests/` | the bit-exact reference model and its independently computed cases |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout stages of both levels, make includes for CI and our checks |
+| `scripts/` | our own target scripts and the floorplan check |
+| `signoff/` | sign-off configurations, the specification's limits, pending misses and report excerpts |
+| `runs/` | the run table and a record of each run that decided something |
+| `tools/` | everything specific to the tools in use |
+| `doc/` | specification, interface, review table and integration notes |
