@@ -9,8 +9,6 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 LAYOUT_LONG_NET_HOOK := tools/hooks/long_net_layers.tcl
 # A forecast of the detailed route from a placed design is also the tool's own.
 LAYOUT_ROUTABILITY_HOOK := tools/hooks/routability.tcl
-# So is a wall-time limit on the detailed route.
-LAYOUT_ROUTE_TIME_HOOK := tools/hooks/route_time_limit.tcl
 
 # Synthesis
 # The leakage price keeps the SLVT share near a quarter of the cells, below the
