@@ -39,8 +39,8 @@ TOP_SPINE_UM        ?= 64
 TOP_PLACE_DENSITY   ?= 0.35
 
 # Route settings
-# The detailed route stops after this much wall time, with what is left.
-TOP_ROUTE_SECONDS ?= 1200
+# The detailed route stops after this many passes, with what is left.
+TOP_ROUTE_ITERATIONS ?= 20
 
 # Inputs
 # The top takes the tile's abstract, its slow view and the lengths of its scan
@@ -71,8 +71,7 @@ $(TOP_STAGES): export TOP_PLACE_DENSITY := $(TOP_PLACE_DENSITY)
 $(TOP_STAGES): export TOP_TILE_LEF := $(TOP_TILE_LEF)
 $(TOP_STAGES): export LONG_NET_LAYERS_HOOK := $(LAYOUT_LONG_NET_HOOK)
 $(TOP_STAGES): export ROUTABILITY_HOOK := $(LAYOUT_ROUTABILITY_HOOK)
-$(TOP_STAGES): export ROUTE_TIME_LIMIT_HOOK := $(LAYOUT_ROUTE_TIME_HOOK)
-$(TOP_STAGES): export TOP_ROUTE_SECONDS := $(TOP_ROUTE_SECONDS)
+$(TOP_STAGES): export TOP_ROUTE_ITERATIONS := $(TOP_ROUTE_ITERATIONS)
 $(TOP_STAGES): export TOP_TILE_VIEWS := $(dir $(TOP_TILE_LIB))
 
 TOP_KIT_INPUTS := flow/common/read_kit.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB)
@@ -165,8 +164,8 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/stamps/route.sha
 
 $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/6_1_grt.odb $(TOP_SDC) constraints/dwh_top.common.sdc \
 		flow/top/route.tcl flow/top/clock_groups.tcl flow/top/tile_legs.tcl $(TOP_CORNER_INPUTS) \
-		$(LAYOUT_ROUTE_TIME_HOOK) FORCE
-	$(call content_stamp,$(TOP_ROUTE_SECONDS))
+		FORCE
+	$(call content_stamp,$(TOP_ROUTE_ITERATIONS))
 
 # Finish
 finish-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.png

@@ -15,15 +15,12 @@ set reports $::env(REPORTS_DIR)
 # of the route made no difference to its first pass (429,784 violations either
 # way), and the top's static drop is under 1% without them.
 
-# Time limit
+# Pass limit
 # A route that does not close can take up to 64 passes of about a minute each
-# here, so it is cut off after TOP_ROUTE_SECONDS and finished as it stands. The limit is an option of the layout tool's own, which its hook adds.
-set route_options {}
-set route_seconds $::env(TOP_ROUTE_SECONDS)
-if {$::env(ROUTE_TIME_LIMIT_HOOK) eq ""} {
-  error "no hook limits the detailed route to $route_seconds s"
-}
-source $::env(ROUTE_TIME_LIMIT_HOOK)
+# here. It is stopped after TOP_ROUTE_ITERATIONS passes and finished as it
+# stands. A pass count, unlike a wall-time limit, gives the same result at a
+# fixed thread count whatever the machine's load.
+set route_options [list -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)]
 
 detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 {*}$route_options
 check_placement -verbose
