@@ -421,12 +421,26 @@ grant.
    * - G+4+k
      - lane ``k`` captures beat ``k`` and reads the old word
    * - G+5+k
+     - lane ``k`` registers the read data
+   * - G+6+k
+     - lane ``k`` registers the sum
+   * - G+7+k
      - lane ``k`` writes the sum
 
-Lane ``k`` reads and writes in two consecutive cycles. The next grant comes
-at G+2 at the earliest, and its read at G+6+k follows the earlier write, so a
-second contribution to the same word always reads the first one's result. A
-bank takes at most one contribution every two cycles.
+The SRAM's read data, the 20-bit adders and the SRAM's write data each have
+a cycle of their own. In the first layout of the top, with the read, the add
+and the write in two consecutive cycles, the path from the macro's output
+through the adder to its input missed setup by 218 ps at the slow corner in
+the crowded spine. A bank takes at most one contribution every two cycles,
+and never grants three cycles after a grant, so the reads and writes of a
+lane keep to alternate cycles: a grant at G+2 reads at G+6+k, between the
+earlier contribution's two register cycles, and writes at G+9+k; a grant at
+G+4 or later reads after the earlier write. A contribution granted at G+2 to
+the same word as the one granted at G reads the word before it is written,
+so the lane takes the registered sum of the earlier one in place of the read
+data (the bypass), and the second contribution always adds to the first one's
+result. A grant held back by one cycle, when the slot fills three cycles
+after the last grant, costs the workload about two cycles in 6,374.
 
 The scatter stage (``g_tile[t].u_scatter_stage``, 120 bits) was added for the
 same reason as the gather stage. The paths from the tiles' ``scatter_data``
@@ -809,8 +823,8 @@ channels of 30.26 um. The three lanes of an input bank span one and a half
 pairs, and the bank's slots and arbiter sit in the channel of its lane 0. Hold
 buffers for SRAM inputs go on the flop side in the channel, not at the macro
 pins, because the read-modify-write and arbiter paths have little to spare.
-The read-modify-write path (SRAM output, adder, SRAM input) stays inside its
-channel, with 20-bit adders only.
+The read-modify-write lanes (read data register, 20-bit adders and sum
+register) stay inside their channel.
 
 Input banks lie west because fill enters there, accumulator banks lie east
 because drain leaves there, and tiles span the width because every tile

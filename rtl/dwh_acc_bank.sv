@@ -1,9 +1,16 @@
 // One accumulator bank: four 256x128 macros, lane k holding spin k of 256
 // output words. The bank grants one tile slot every other cycle, and the
-// tile's four beats then pass through the lanes one cycle apart, each lane
-// reading the old word as its beat is captured and writing the sum in the
-// next cycle. Beats reach the bank through a register stage beside each
-// tile, so lane k captures beat k at grant + 4 + k. A drain read in cycle t returns drain_data with
+// tile's four beats then pass through the lanes one cycle apart. Each lane
+// reads the old word as its beat is captured, registers the read data in the
+// next cycle, registers the sum in the one after, and writes it in the third
+// cycle after the read, so neither the macro's read data nor its write data
+// shares a cycle with the adder. Reads and writes of a lane then take
+// alternate cycles only if grants are an even number of cycles apart, so a
+// grant never follows another by three cycles. A contribution read two
+// cycles after one to the same word reads before that word is written, and
+// takes the registered sum in place of the read data. Beats reach the bank
+// through a register stage beside each tile, so lane k captures beat k at
+// grant + 4 + k. A drain read in cycle t returns drain_data with
 // drain_data_valid in cycle t+3 and zeroes the word behind it. Drain reads
 // must be at least two cycles apart, and drain, clear and contributions never
 // overlap. The destination of each lane's beat leaves one-hot from a flop, in
@@ -46,6 +53,7 @@ module dwh_acc_bank #(
   logic [11:0]      winner_mask;
   logic             grant_any;
   logic             granted;
+  logic             grant_block;
   logic [7:0]       granted_word;
 
   logic [1:0]       stage_valid;
@@ -53,8 +61,20 @@ module dwh_acc_bank #(
   logic [1:0][3:0][11:0] stage_select;
 
   logic [3:0]       lane_active;
+  logic [3:0]       read_phase;
+  logic [3:0]       sum_phase;
   logic [3:0]       write_phase;
   logic [3:0][7:0]  lane_word;
+  logic [3:0][7:0]  write_word;
+  logic [3:0]       bypass_next;
+  logic [3:0]       bypass;
+  logic [3:0][119:0] read_q;
+  logic [3:0][119:0] sum_q;
+  logic [3:0][119:0] addend;
+  logic [3:0]       read_clk;
+  logic [3:0]       sum_clk;
+  logic [3:0]       read_enable;
+  logic [3:0]       sum_enable;
   logic [3:0]       read_next;
   logic [3:0]       access_next;
   logic [3:0]       macro_enable;
@@ -146,6 +166,8 @@ module dwh_acc_bank #(
                      | granted
                      | (|stage_valid)
                      | (|lane_active)
+                     | (|read_phase)
+                     | (|sum_phase)
                      | (|write_phase)
                      | write_done
                      | drain_read_phase
@@ -160,7 +182,9 @@ module dwh_acc_bank #(
     .gated_clk   (bank_clk)
   );
 
-  // Arbitration, one grant every other cycle
+  // Arbitration, one grant every other cycle at most, never three cycles
+  // after the last. A grant three cycles after another would put a lane's read
+  // in the cycle of the earlier contribution's write.
   dwh_bank_arbiter u_arbiter (
     .request       (slot_valid),
     .priority_mask (priority_mask),
@@ -169,14 +193,15 @@ module dwh_acc_bank #(
   );
 
   assign granted = |grant;
-  assign grant_any = (|slot_valid) & ~granted;
+  assign grant_block = granted | stage_valid[1];
+  assign grant_any = (|slot_valid) & ~grant_block;
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       grant <= '0;
       priority_mask <= '0;
     end else begin
-      grant <= winner & {12{~granted}};
+      grant <= winner & {12{~grant_block}};
       if (grant_any) begin
         priority_mask <= winner_mask;
       end
@@ -218,10 +243,14 @@ module dwh_acc_bank #(
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       lane_active <= '0;
+      read_phase <= '0;
+      sum_phase <= '0;
       write_phase <= '0;
     end else begin
       lane_active <= read_next;
-      write_phase <= lane_active;
+      read_phase <= lane_active;
+      sum_phase <= read_phase;
+      write_phase <= sum_phase;
     end
   end
 
@@ -260,7 +289,7 @@ module dwh_acc_bank #(
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      access_next[k] = read_next[k] | lane_active[k] | drain_read | drain_read_phase | clear_next;
+      access_next[k] = read_next[k] | sum_phase[k] | drain_read | drain_read_phase | clear_next;
     end
   end
 
@@ -285,14 +314,55 @@ module dwh_acc_bank #(
   end
 
   // Read-modify-write lanes
+  // Cycle 0 reads (lane_active), cycle 1 registers the read data (read_phase),
+  // cycle 2 registers the sum (sum_phase) and cycle 3 writes it (write_phase).
+  // A lane's next read comes in cycle 2 at the earliest, before this write,
+  // so in that case it is told in cycle 3 to add to the registered sum.
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    for (genvar f = 0; f < 6; f++) begin : g_field
-      assign lane_sum[k][20*f +: 20] = lane_rdata[k][20*f +: 20] + contribution[k][20*f +: 20];
+    assign bypass_next[k] = write_phase[k] & (write_word[k] == lane_word[k]);
+
+    always_ff @(posedge bank_clk) begin
+      if (read_phase[k]) begin
+        write_word[k] <= lane_word[k];
+        bypass[k] <= bypass_next[k];
+      end
     end
 
-    assign lane_wdata[k] = {8'd0, lane_sum[k] & {120{write_phase[k]}}};
+    assign read_enable[k] = read_phase[k] | ~rst_n;
+    assign sum_enable[k] = sum_phase[k] | ~rst_n;
+
+    dwh_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[k])
+    );
+
+    dwh_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (sum_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk[k])
+    );
+
+    always_ff @(posedge read_clk[k]) begin
+      read_q[k] <= lane_rdata[k][119:0];
+    end
+
+    assign addend[k] = bypass[k] ? sum_q[k] : read_q[k];
+
+    for (genvar f = 0; f < 6; f++) begin : g_field
+      assign lane_sum[k][20*f +: 20] = addend[k][20*f +: 20] + contribution[k][20*f +: 20];
+    end
+
+    always_ff @(posedge sum_clk[k]) begin
+      sum_q[k] <= lane_sum[k];
+    end
+
+    assign lane_wdata[k] = {8'd0, sum_q[k] & {120{write_phase[k]}}};
     assign lane_we[k] = write_phase[k] | drain_write_phase | clearing;
-    assign lane_addr[k] = (lane_word[k] & {8{lane_active[k] | write_phase[k]}})
+    assign lane_addr[k] = (lane_word[k] & {8{lane_active[k]}})
+                        | (write_word[k] & {8{write_phase[k]}})
                         | (drain_word_held & {8{drain_access}})
                         | (clear_word & {8{clearing}});
     assign macro_clock_enable[k] = macro_enable[k] | ~rst_n;
@@ -344,8 +414,9 @@ module dwh_acc_bank #(
     end
   end
 
-  // Grant and last-lane write counts. At most four contributions are in
-  // flight, so three-bit counters compare exactly.
+  // Grant and last-lane write counts. A grant's last write comes nine cycles
+  // after it, so at most five contributions are in flight and three-bit
+  // counters compare exactly.
   assign grant_count_next = grant_count + 3'(grant_any);
   assign write_count_next = write_count + 3'(write_phase[3]);
 
