@@ -22,3 +22,7 @@ top final floorplan,dwh_top,d3c0be3,place,-807.2,-153190,,74,,82354,,305697,10_t
 top final floorplan,dwh_top,d3c0be3,cts,-209.2,-27141,1.7,,,91221,,305697,10_top_routed.rst
 top final floorplan,dwh_top,d3c0be3,grt,-223.3,-172068,-3.9,130,,101529,,305697,10_top_routed.rst
 top final floorplan,dwh_top,d3c0be3,route,-228.8,-160131,-6.9,,1742,101529,14624,305697,10_top_routed.rst
+route by passes,dwh_top,42a67dd,route,-229.6,-161648,-6.9,,743,101529,14624,305697,12_acc_lane_pipeline.rst
+lanes pipelined,dwh_top,a152784,cts,-53.9,,6.4,,,96193,,305697,12_acc_lane_pipeline.rst
+lanes pipelined,dwh_top,a152784,grt,-70.4,,-1.0,126,,101556,,305697,12_acc_lane_pipeline.rst
+lanes pipelined,dwh_top,a152784,final,-95.1,-4936,-1.1,,2607,101556,15808,305697,12_acc_lane_pipeline.rst

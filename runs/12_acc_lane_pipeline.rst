@@ -1,0 +1,46 @@
+Accumulator lanes pipelined, route bounded by passes
+====================================================
+
+The routed top of record 10 missed setup by up to 229 ps in the accumulator
+banks, on the path from a macro's read data through the 20-bit adders to its
+write data. The plan kept that read-modify-write in one cycle, and in the
+crowded spine its wires detoured. Commit a152784 gives the read data, the sum
+and the write a cycle each, holds back a grant that would come three cycles
+after another, and adds a bypass for a contribution that reads a word before
+the one ahead of it has written it. The ten bench runs pass, and the
+function checks of the sign-off pass on that commit (design, bench, coverage
+99.8% of lines and 99.8% of branches, mutants 86.7% of all and 85% of
+control). The workload takes 6,376 cycles instead of 6,374.
+
+The route is now stopped after a pass count (20) instead of a wall time, so
+it repeats at a fixed thread count. Both builds below ran on 8 threads from
+the same scripts, the first with the RTL of 42a67dd, the second with a152784.
+
+==== ===================================== ======== ================= ======== ========== ======= =====
+run  RTL                                   stage    WNS / TNS (ps)    hold FF  overflow / cells    SLVT
+                                                                               DRC
+==== ===================================== ======== ================= ======== ========== ======= =====
+b    single-cycle read-modify-write        cts      -209.2 / -27 k    +1.7     \-         91,221  20.6%
+b                                          grt      -223.3 / -172 k   -3.9     130        101,529 20.3%
+b                                          final    -229.6 / -162 k   -6.9     743        101,529 20.3%
+p    pipelined lanes with bypass           cts      -53.9             +6.4     \-         96,193  \-
+p                                          grt      -70.4             -1.0     126        101,556 17.7%
+p                                          final    -95.1 / -4.9 k    -1.1     2,607      101,556 17.7%
+==== ===================================== ======== ================= ======== ========== ======= =====
+
+Every miss inside the accumulator banks is gone. What is left at SS are the
+long legs across the die: tile 0's scatter stage to the lane capture
+registers of the eastern accumulator banks (-95.1 ps), the link broadcast to
+tiles 5 and 11 at the east end of each row, and input bank beats to the
+gather stages of the farthest tiles (-60 ps at global route).
+
+The route did not settle in 20 passes with the larger spine. Its count fell
+to 243 at pass 16 and then swung between 259 and 2,649, where the last pass
+left it, and the finish counted 2,607. The 3,840 new lane registers sit in
+the spine, which was already the most crowded part of the die. A route of
+40 passes on the same global route was started to see whether the count
+settles; its result is not in this record.
+
+Not run on the pipelined layout: the sign-off command, the flat timing and
+the power ratios. Extraction of the previous layout for flat timing stopped
+on its 299 shorts, as before.
