@@ -40,7 +40,7 @@ TOP_PLACE_DENSITY   ?= 0.35
 
 # Route settings
 # The detailed route stops after this many passes, with what is left.
-TOP_ROUTE_ITERATIONS ?= 20
+TOP_ROUTE_ITERATIONS ?= 40
 
 # Inputs
 # The top takes the tile's abstract, its slow view and the lengths of its scan
