@@ -26,6 +26,7 @@ b                                          final    -229.6 / -162 k   -6.9     7
 p    pipelined lanes with bypass           cts      -53.9             +6.4     \-         96,193  \-
 p                                          grt      -70.4             -1.0     126        101,556 17.7%
 p                                          final    -95.1 / -4.9 k    -1.1     2,607      101,556 17.7%
+p40  as p, route of 40 passes              final    -83.2 / -4.1 k    -1.2     0          101,556 17.7%
 ==== ===================================== ======== ================= ======== ========== ======= =====
 
 Every miss inside the accumulator banks is gone. What is left at SS are the
@@ -38,9 +39,28 @@ The route did not settle in 20 passes with the larger spine. Its count fell
 to 243 at pass 16 and then swung between 259 and 2,649, where the last pass
 left it, and the finish counted 2,607. The 3,840 new lane registers sit in
 the spine, which was already the most crowded part of the die. A route of
-40 passes on the same global route was started to see whether the count
-settles; its result is not in this record.
+40 passes on the same global route went 360, 560, 919, 293, 339, 170, 10, 2
+and 1 after pass 20 and reached zero at pass 31, so commit 5af2ae8 makes 40
+passes the default (run p40, 38 minutes for the route on 8 threads).
 
-Not run on the pipelined layout: the sign-off command, the flat timing and
-the power ratios. Extraction of the previous layout for flat timing stopped
-on its 299 shorts, as before.
+With the top routed clean, extraction no longer stops on shorts, and flat
+timing across both levels (`make flat-timing`, every tile instance by path,
+parasitics extracted at TT) ran for the first time:
+
+======== ======= ============================ =========================
+corner   mode    setup WNS / TNS (ps)         hold WNS / TNS (ps)
+======== ======= ============================ =========================
+SS       func    -158.6 / -23,687             +16.6
+SS       shift   met (+6,773.8)               +16.6
+FF       func    +43.4                        -12.0 / -101.8
+FF       shift   met (+7,109.3)               -12.0 / -101.8
+======== ======= ============================ =========================
+
+Flat setup misses on the same scatter legs as the top's own report, by more
+(-158.6 against -83.2 ps). Flat hold misses on the link input port into the
+link broadcast's port register (-12.0 ps on ``link_data[61]``) and on scan
+shift paths between neighbouring accumulator banks (-7.3 ps). The SLVT share
+(top 17.7%, chip 11.5%) and gated flops (top 98.6%, chip 99.6%) pass on the
+routed netlists.
+
+Not run on the pipelined layout: the power ratios and the scan flush.

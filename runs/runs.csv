@@ -26,3 +26,4 @@ route by passes,dwh_top,42a67dd,route,-229.6,-161648,-6.9,,743,101529,14624,3056
 lanes pipelined,dwh_top,a152784,cts,-53.9,,6.4,,,96193,,305697,12_acc_lane_pipeline.rst
 lanes pipelined,dwh_top,a152784,grt,-70.4,,-1.0,126,,101556,,305697,12_acc_lane_pipeline.rst
 lanes pipelined,dwh_top,a152784,final,-95.1,-4936,-1.1,,2607,101556,15808,305697,12_acc_lane_pipeline.rst
+lanes pipelined 40 passes,dwh_top,5af2ae8,final,-83.2,-4147,-1.2,,0,101556,15808,305697,12_acc_lane_pipeline.rst
