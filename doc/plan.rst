@@ -419,12 +419,14 @@ grant.
    * - G+3+k
      - scatter stage captures beat ``k``
    * - G+4+k
-     - lane ``k`` captures beat ``k`` and reads the old word
+     - scatter relay captures beat ``k``
    * - G+5+k
-     - lane ``k`` registers the read data
+     - lane ``k`` captures beat ``k`` and reads the old word
    * - G+6+k
-     - lane ``k`` registers the sum
+     - lane ``k`` registers the read data
    * - G+7+k
+     - lane ``k`` registers the sum
+   * - G+8+k
      - lane ``k`` writes the sum
 
 The SRAM's read data, the 20-bit adders and the SRAM's write data each have
@@ -433,14 +435,22 @@ and the write in two consecutive cycles, the path from the macro's output
 through the adder to its input missed setup by 218 ps at the slow corner in
 the crowded spine. A bank takes at most one contribution every two cycles,
 and never grants three cycles after a grant, so the reads and writes of a
-lane keep to alternate cycles: a grant at G+2 reads at G+6+k, between the
-earlier contribution's two register cycles, and writes at G+9+k; a grant at
+lane keep to alternate cycles: a grant at G+2 reads at G+7+k, between the
+earlier contribution's two register cycles, and writes at G+10+k; a grant at
 G+4 or later reads after the earlier write. A contribution granted at G+2 to
 the same word as the one granted at G reads the word before it is written,
 so the lane takes the registered sum of the earlier one in place of the read
 data (the bypass), and the second contribution always adds to the first one's
 result. A grant held back by one cycle, when the slot fills three cycles
 after the last grant, costs the workload about two cycles in 6,374.
+
+The scatter relay (``g_tile[t].u_scatter_relay``, 120 bits on the tile's
+gated clock) follows the scatter stage. It is not fenced beside the tile,
+so the placer puts it on the way to the banks. With one cycle from the
+stage to the lane registers, the beats of tile 0 at the west end missed
+setup by 83.2 ps at SS at the eastern accumulator banks after routing
+(158.6 ps in flat timing). The relay moves the lane schedule one cycle later
+and keeps the tile's root gate open one cycle longer after its last grant.
 
 The scatter stage (``g_tile[t].u_scatter_stage``, 120 bits) was added for the
 same reason as the gather stage. The paths from the tiles' ``scatter_data``

@@ -9,8 +9,8 @@
 // grant never follows another by three cycles. A contribution read two
 // cycles after one to the same word reads before that word is written, and
 // takes the registered sum in place of the read data. Beats reach the bank
-// through a register stage beside each tile, so lane k captures beat k at
-// grant + 4 + k. A drain read in cycle t returns drain_data with
+// through two register stages on the way from each tile, so lane k captures
+// beat k at grant + 5 + k. A drain read in cycle t returns drain_data with
 // drain_data_valid in cycle t+3 and zeroes the word behind it. Drain reads
 // must be at least two cycles apart, and drain, clear and contributions never
 // overlap. The destination of each lane's beat leaves one-hot from a flop, in
@@ -56,9 +56,9 @@ module dwh_acc_bank #(
   logic             grant_block;
   logic [7:0]       granted_word;
 
-  logic [1:0]       stage_valid;
-  logic [1:0][7:0]  stage_word;
-  logic [1:0][3:0][11:0] stage_select;
+  logic [2:0]       stage_valid;
+  logic [2:0][7:0]  stage_word;
+  logic [2:0][3:0][11:0] stage_select;
 
   logic [3:0]       lane_active;
   logic [3:0]       read_phase;
@@ -217,13 +217,13 @@ module dwh_acc_bank #(
     end
   end
 
-  // Two stages from the grant to lane 0, one for the tile's grant input and
-  // one for the port stage that the beats pass on their way back
+  // Three stages from the grant to lane 0, one for the tile's grant input and
+  // two for the port stages that the beats pass on their way back
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[0], granted};
+      stage_valid <= {stage_valid[1:0], granted};
     end
   end
 
@@ -234,10 +234,13 @@ module dwh_acc_bank #(
     if (stage_valid[0]) begin
       stage_word[1] <= stage_word[0];
     end
+    if (stage_valid[1]) begin
+      stage_word[2] <= stage_word[1];
+    end
   end
 
   // Lane pipeline
-  assign read_next[0] = stage_valid[1];
+  assign read_next[0] = stage_valid[2];
   assign read_next[3:1] = lane_active[2:0];
 
   always_ff @(posedge bank_clk) begin
@@ -255,8 +258,8 @@ module dwh_acc_bank #(
   end
 
   always_ff @(posedge bank_clk) begin
-    if (stage_valid[1]) begin
-      lane_word[0] <= stage_word[1];
+    if (stage_valid[2]) begin
+      lane_word[0] <= stage_word[2];
     end
     for (int k = 1; k < 4; k++) begin
       if (lane_active[k-1]) begin
@@ -275,7 +278,8 @@ module dwh_acc_bank #(
     end else begin
       stage_select[0] <= {4{grant}};
       stage_select[1] <= stage_select[0];
-      lane_select[0] <= stage_select[1];
+      stage_select[2] <= stage_select[1];
+      lane_select[0] <= stage_select[2];
       for (int k = 1; k < 4; k++) begin
         lane_select[k] <= lane_select[k-1];
       end
@@ -414,8 +418,8 @@ module dwh_acc_bank #(
     end
   end
 
-  // Grant and last-lane write counts. A grant's last write comes nine cycles
-  // after it, so at most five contributions are in flight and three-bit
+  // Grant and last-lane write counts. A grant's last write comes ten cycles
+  // after it, so at most six contributions are in flight and three-bit
   // counters compare exactly.
   assign grant_count_next = grant_count + 3'(grant_any);
   assign write_count_next = write_count + 3'(write_phase[3]);

@@ -4,7 +4,8 @@
 // is synchronized, stretched and registered in front of each tile and bank,
 // and every tile clock passes a root gate that is open while the tile has
 // work and whenever the core reset is asserted. The gather beats and the
-// scatter beats of each tile pass one register stage placed beside the tile.
+// scatter beats of each tile pass one register stage placed beside the tile,
+// and the scatter beats a second one on their way to the banks.
 module dwh_top (
   input  logic         clk,
   input  logic         rst_n,
@@ -131,6 +132,7 @@ module dwh_top (
   logic [11:0][9:0]   scatter_addr;
   logic [11:0]        scatter_grant;
   logic [11:0][119:0] scatter_data;
+  logic [11:0][119:0] stage_scatter_data;
   logic [11:0][119:0] xbar_scatter_data;
   logic [11:0]        status_retired;
   logic [11:0]        status_busy;
@@ -453,9 +455,9 @@ module dwh_top (
 
   // Tile root gates
   // A tile has work while it holds or awaits a link, reports busy, or has a
-  // link beat in the broadcast registers. The gate stays open eight cycles
+  // link beat in the broadcast registers. The gate stays open nine cycles
   // after that, for the scatter beats that follow the last grant and their
-  // capture in the port stage, and during the core reset and eight cycles
+  // capture in the two port stages, and during the core reset and nine cycles
   // after it so that every tile flop sees the reset and its release. The
   // port stages have no reset. The gather stage loads the idle crossbar's
   // zero valid during the core reset and after every beat, so it never
@@ -465,11 +467,11 @@ module dwh_top (
   always_ff @(posedge clk) begin
     for (int t = 0; t < 12; t++) begin
       if (!tile_rst_n[t]) begin
-        tile_gate_hold[t] <= 4'd8;
+        tile_gate_hold[t] <= 4'd9;
         tile_gate_enable[t] <= 1'b1;
       end else begin
         if (tile_work[t]) begin
-          tile_gate_hold[t] <= 4'd8;
+          tile_gate_hold[t] <= 4'd9;
         end else if (tile_gate_hold[t] != 4'd0) begin
           tile_gate_hold[t] <= tile_gate_hold[t] - 4'd1;
         end
@@ -503,6 +505,17 @@ module dwh_top (
     ) u_scatter_stage (
       .clk (tile_clk[t]),
       .d   (scatter_data[t]),
+      .q   (stage_scatter_data[t])
+    );
+
+    // A western tile's beats cross the die to the eastern accumulator banks,
+    // which missed setup by up to 83 ps at SS in one cycle after routing, so
+    // they pass a second register that the layout places on the way.
+    dwh_port_stage #(
+      .WIDTH (120)
+    ) u_scatter_relay (
+      .clk (tile_clk[t]),
+      .d   (stage_scatter_data[t]),
       .q   (xbar_scatter_data[t])
     );
 

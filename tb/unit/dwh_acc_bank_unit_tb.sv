@@ -17,6 +17,7 @@ module dwh_acc_bank_unit_tb;
   logic [3:0][3:0][119:0]  lane_data;
   logic [11:0][119:0]      scatter_data;
   logic [11:0][119:0]      stage_data;
+  logic [11:0][119:0]      relay_data;
   logic [3:0]              drain_read;
   logic [7:0]              drain_word;
   logic [3:0]              drain_data_valid;
@@ -62,10 +63,16 @@ module dwh_acc_bank_unit_tb;
       .d   (scatter_data[t]),
       .q   (stage_data[t])
     );
+
+    dwh_port_stage #(.WIDTH(120)) u_scatter_relay (
+      .clk (clk),
+      .d   (stage_data[t]),
+      .q   (relay_data[t])
+    );
   end
 
   dwh_scatter_xbar u_xbar (
-    .tile_data   (stage_data),
+    .tile_data   (relay_data),
     .lane_select (lane_select),
     .lane_data   (lane_data)
   );
