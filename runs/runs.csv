@@ -27,3 +27,6 @@ lanes pipelined,dwh_top,a152784,cts,-53.9,,6.4,,,96193,,305697,12_acc_lane_pipel
 lanes pipelined,dwh_top,a152784,grt,-70.4,,-1.0,126,,101556,,305697,12_acc_lane_pipeline.rst
 lanes pipelined,dwh_top,a152784,final,-95.1,-4936,-1.1,,2607,101556,15808,305697,12_acc_lane_pipeline.rst
 lanes pipelined 40 passes,dwh_top,5af2ae8,final,-83.2,-4147,-1.2,,0,101556,15808,305697,12_acc_lane_pipeline.rst
+scatter relay,dwh_top,686713e,cts,-70.4,,1.1,,,102545,,305697,13_scatter_relay.rst
+scatter relay,dwh_top,686713e,grt,-32.4,,3.8,249,,109112,,305697,13_scatter_relay.rst
+scatter relay,dwh_top,686713e,final,-33.2,-128,-7.0,,0,109112,16698,305697,13_scatter_relay.rst

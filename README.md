@@ -17,8 +17,9 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Figures come from commit 5af2ae8 (the RTL of a152784), built with the
-committed scripts on 8 threads, unless a row names another run. The tile's layout and
+Figures come from commit 686713e (RTL with the scatter relay, scripts of
+5af2ae8), built with the committed scripts on 8 threads, unless a row names
+another run. The tile's layout and
 sign-off are the same at that commit as at 1f390b7, where its sign-off ran.
 The sign-off of the top ran on the layout before commit a152784 pipelined the
 accumulator lanes, in a history of this repository that was not kept
@@ -29,23 +30,23 @@ with violations and misses timing, as the status below says.
 | target (specification) | measured | run |
 |---|---|---|
 | core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | tile sign-off of 1f390b7, SIGNOFF PASS |
-| core clock at SS, top | setup -83.2 ps (TNS -4.1 ns) on the scatter legs across the die, hold -1.2 ps at FF | flow's final report of 5af2ae8, `runs/` record 12 |
-| core clock, flat across both levels | setup -158.6 ps at SS in func (met in shift), hold -12.0 ps at FF on the link input port | `make flat-timing` on 5af2ae8 |
+| core clock at SS, top | setup -33.2 ps (TNS -0.13 ns) on gather beats to far tiles, hold -7.0 ps at FF on scan shift paths between tiles' port stages | flow's final report of 686713e, `runs/` record 13 |
+| core clock, flat across both levels | setup -65.6 ps at SS in func (met in shift), hold -24.8 ps at FF on the same scan shift paths | `make flat-timing` on 686713e |
 | core clock at SS, top, before the lanes were pipelined | setup -217.7 ps (1,812 of 39,241 endpoints) inside the accumulator banks, hold -5.6 ps at FF | top sign-off of d3c0be3, slack |
 | fabric clock 400 MHz, asynchronous | crossings bounded by `set_max_delay` with reasons; the crossings check passes | top sign-off, crossings |
 | uncertainty 22 ps setup, 8 ps hold; port budgets | in the SDC of both levels and modes; sdc, constrained and exceptions pass | early sign-off, both levels |
-| SLVT at most 35% of cells | tile 8.7%, top 17.7%, chip 11.5% | `make slvt` on the routed netlists of 5af2ae8 |
+| SLVT at most 35% of cells | tile 8.7%, top 13.2%, chip 10.1% | `make slvt` on the routed netlists of 686713e |
 | tile utilization 70% | 70.5% | finished tile, floorplan check |
 | channels between tiles at most 12 um | 6 um | floorplan check |
 | static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top not yet measured by the sign-off | tile sign-off |
 | idle standard-cell power at most 15% of full load | not measured: the gate-level activity runs did not finish (see runs/) | |
 | six of twelve tiles at most 58% of full load | not measured, as above | |
-| at least 90% of flops behind clock gates | tile 95.2%, top 98.6%, chip 99.6% | `make gating` on the routed netlists of 5af2ae8 |
-| sustained workload at least 90% of peak | 96.36% (6,376 cycles against 6,144) | testbench `+test=workload`, sign-off bench check of a152784 |
+| at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | `make gating` on the routed netlists of 686713e |
+| sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | testbench `+test=workload`, sign-off bench check of 686713e |
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
 | full scan | tile 4 chains of 1,005 flops; top 16 chains, the 15 clk chains 3,961 to 4,020 flops; every chain flushed | floorplan check, `make scan-tile`, `make scan-top` |
-| about 320,000 cells, 40 SRAMs | 328,728 cells after layout (top 101,556, tile 18,931 x 12) | `make slvt` on 5af2ae8 |
-| sign-off at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on drc, electrical, parasitics and slack, listed in `signoff/pending`; not yet run in full on the layout of 5af2ae8 | tile: 1f390b7; top: routed layout of d3c0be3 |
+| about 320,000 cells, 40 SRAMs | 336,284 cells after layout (top 109,112, tile 18,931 x 12) | `make slvt` on 686713e |
+| sign-off at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on drc, electrical, parasitics and slack, listed in `signoff/pending`; LVS passes on the clean route of 5af2ae8; not yet run on 686713e | tile: 1f390b7; top: d3c0be3 and 5af2ae8 |
 
 The tile's sign-off report lines are in `signoff/excerpts/`, and every run
 that decided something has a record in `runs/`.
@@ -62,7 +63,7 @@ Closed:
 - the tile is laid out to GDS from committed scripts and passes the full
   sign-off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`);
 - the testbench's ten runs, coverage (99.8% of lines, 99.8% of branches) and
-  mutants (86.7% of all, 85% of control) pass at the top on commit a152784;
+  mutants (86.7% of all, 80% of control) pass at the top on commit 686713e;
   gate-level simulation and equivalence with the synthesized netlist and
   with the RTL passed on d3c0be3;
 - the accumulator lanes' read-modify-write is pipelined with a bypass
@@ -72,19 +73,24 @@ Closed:
   fixed thread count, and with 40 passes the top routes with no violation
   (commit 5af2ae8);
 - flat timing across both levels runs on the routed layout;
+- a scatter relay register per tile (commit 686713e) removed the scatter
+  legs' setup misses, and the top routes clean with -33.2 ps of setup
+  (`runs/` record 13);
 - the top is routed to GDS from committed scripts, with balanced scan chains,
   port stages next to every tile, and the floorplan check passing;
 - CI routes both levels and holds the results to `signoff/pending`.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- the top misses setup by 83.2 ps on the scatter legs from the western
-  tiles to the eastern accumulator banks (158.6 ps in flat timing), and
-  hold by 1.2 ps at FF (12.0 ps flat, on the link input port);
-- seven mutants survive at the top (reset synchronizer stage held high, fill
-  start held low, one arbiter priority term, a tile's busy status in reset,
-  a bank's slot-gate reset term inverted, a CMAC gate's reset term and the
-  fabric's command commit held high) and need better tests;
+- the top misses setup by 33.2 ps on gather beats to far tiles, an input
+  bank's fill flag and the fill_ready output (65.6 ps in flat timing), and
+  hold by 7.0 ps at FF on scan shift paths between neighbouring tiles' port
+  stages (24.8 ps flat); these are for an ECO on the routed database;
+- eight mutants survive at the top (reset synchronizer stage held high,
+  fill start held low, one arbiter priority term, a tile's busy status in
+  reset, a bank's slot-gate reset term inverted, two CMAC and result gate
+  reset terms, and the fabric's command commit held high) and need better
+  tests;
 - our own equivalence check of the top's layout netlists ends undecided,
   while the sign-off's equivalence and rtl checks proved those of d3c0be3;
 - the power ratios are not measured: the gate-level activity runs were too
@@ -95,9 +101,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
   parasitics and slack; it hit its own two-hour time-out before routing, lvs,
   ir, clocks, sdc, constrained, exceptions and levels reported
   (`signoff/excerpts/dwh_top.txt`);
-- the RTL is not frozen: the top has not yet been signed off on the
-  pipelined lanes, and the long legs across the die may still call for a
-  register stage.
+- the RTL is not frozen: the top has not yet been signed off with the
+  pipelined lanes and the scatter relay.
 
 ## Building and testing
 
