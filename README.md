@@ -46,7 +46,7 @@ with violations and misses timing, as the status below says.
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
 | full scan | tile 4 chains of 1,005 flops; top 16 chains, the 15 clk chains 3,961 to 4,020 flops; every chain flushed | floorplan check, `make scan-tile`, `make scan-top` |
 | about 320,000 cells, 40 SRAMs | 336,284 cells after layout (top 109,112, tile 18,931 x 12) | `make slvt` on 686713e |
-| sign-off at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on drc, electrical, parasitics and slack, listed in `signoff/pending`; LVS passes on the clean route of 5af2ae8; not yet run on 686713e | tile: 1f390b7; top: d3c0be3 and 5af2ae8 |
+| sign-off at both levels | tile SIGNOFF PASS; top not signed off: on the clean route of 5af2ae8, lvs and parasitics pass, slack (setup -72.8 ps, hold -1.7 ps) and electrical (67 slew pins) are open, and routing, clocks, sdc, constrained, exceptions and levels had not reported; drc failed on d3c0be3; not yet run on 686713e | tile: 1f390b7; top: `signoff/excerpts/dwh_top.txt` |
 
 The tile's sign-off report lines are in `signoff/excerpts/`, and every run
 that decided something has a record in `runs/`.
@@ -95,6 +95,10 @@ Open, each listed in `signoff/pending` with its figure and cause:
   while the sign-off's equivalence and rtl checks proved those of d3c0be3;
 - the power ratios are not measured: the gate-level activity runs were too
   slow (`runs/` record 11);
+- the sign-off of the clean route of 5af2ae8 passed lvs and parasitics and
+  left slack and electrical open; it had not finished routing, clocks, sdc,
+  constrained, exceptions and levels when the session's time ran out, and
+  the layout with the scatter relay (686713e) has not been through it;
 - the top's first full sign-off run passed lock, size, design, structure,
   bench, coverage, equiv, gatesim, placement, grid, crossings, power, corners
   and macros (mutants and rtl passed on a rerun), and failed drc, electrical,
