@@ -9,6 +9,8 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 LAYOUT_LONG_NET_HOOK := tools/hooks/long_net_layers.tcl
 # A forecast of the detailed route from a placed design is also the tool's own.
 LAYOUT_ROUTABILITY_HOOK := tools/hooks/routability.tcl
+# Repair rounds on a routed database, each routed and extracted again, are the tool's own.
+LAYOUT_ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 
 # Synthesis
 # The leakage price keeps the SLVT share near a quarter of the cells, below the
