@@ -41,6 +41,8 @@ TOP_PLACE_DENSITY   ?= 0.35
 # Route settings
 # The detailed route stops after this many passes, with what is left.
 TOP_ROUTE_ITERATIONS ?= 40
+# Most rounds of repair on the routed database
+TOP_ECO_ROUNDS ?= 3
 
 # Inputs
 # The top takes the tile's abstract, its slow view and the lengths of its scan
@@ -54,7 +56,7 @@ $(TILE_DIR)/reports/scan_chains.txt: $(TILE_DIR)/4_place.odb
 
 TOP_STAGES := $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/2_2_macros.odb $(TOP_DIR)/2_3_pins.odb \
               $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/4_place.odb $(TOP_DIR)/5_cts.odb $(TOP_DIR)/6_1_grt.odb \
-              $(TOP_DIR)/6_route.odb $(TOP_DIR)/final.odb
+              $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_2_eco.odb $(TOP_DIR)/final.odb
 $(TOP_STAGES): export FLOW_DIR := flow
 $(TOP_STAGES): export RESULTS_DIR := $(TOP_DIR)
 $(TOP_STAGES): export REPORTS_DIR := $(TOP_DIR)/reports
@@ -72,12 +74,14 @@ $(TOP_STAGES): export TOP_TILE_LEF := $(TOP_TILE_LEF)
 $(TOP_STAGES): export LONG_NET_LAYERS_HOOK := $(LAYOUT_LONG_NET_HOOK)
 $(TOP_STAGES): export ROUTABILITY_HOOK := $(LAYOUT_ROUTABILITY_HOOK)
 $(TOP_STAGES): export TOP_ROUTE_ITERATIONS := $(TOP_ROUTE_ITERATIONS)
+$(TOP_STAGES): export TOP_ECO_ROUNDS := $(TOP_ECO_ROUNDS)
+$(TOP_STAGES): export ROUTED_REPAIR_HOOK := $(LAYOUT_ROUTED_REPAIR_HOOK)
 $(TOP_STAGES): export TOP_TILE_VIEWS := $(dir $(TOP_TILE_LIB))
 
 TOP_KIT_INPUTS := flow/common/read_kit.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 TOP_CORNER_INPUTS := flow/top/read_corners.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB:_SS.lib=_FF.lib)
 
-.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top finish-top gds-top check-floorplan
+.PHONY: floorplan-top pdn-top place-top cts-top grt-top route-top eco-top finish-top gds-top check-floorplan
 floorplan-top: $(TOP_DIR)/3_pdn.odb
 pdn-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/4_place.def $(TOP_DIR)/place.png
@@ -167,6 +171,20 @@ $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/6_1_grt.odb $(TOP_SDC) constraints/dwh_t
 		FORCE
 	$(call content_stamp,$(TOP_ROUTE_ITERATIONS))
 
+# Repair on the routed database
+eco-top: $(TOP_DIR)/6_2_eco.def
+
+$(TOP_DIR)/6_2_eco.def: $(TOP_DIR)/6_2_eco.odb
+
+$(TOP_DIR)/6_2_eco.odb: $(TOP_DIR)/stamps/eco.sha
+	$(call layout,flow/top/eco.tcl,$(TOP_DIR)/logs/6_2_eco.log)
+	@cat $(TOP_DIR)/reports/6_2_eco_summary.txt
+
+$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/6_route.odb $(TOP_SDC) constraints/dwh_top.common.sdc \
+		flow/top/eco.tcl flow/top/clock_groups.tcl flow/top/tile_legs.tcl $(TOP_CORNER_INPUTS) \
+		$(LAYOUT_ROUTED_REPAIR_HOOK) FORCE
+	$(call content_stamp,$(TOP_ECO_ROUNDS) $(TOP_ROUTE_ITERATIONS))
+
 # Finish
 finish-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.png
 
@@ -176,7 +194,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/finish.sha
 	$(call layout,flow/top/finish.tcl,$(TOP_DIR)/logs/7_finish.log)
 	@cat $(TOP_DIR)/reports/7_final_summary.txt
 
-$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/6_route.odb $(TOP_SDC) constraints/dwh_top.common.sdc \
+$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/6_2_eco.odb $(TOP_SDC) constraints/dwh_top.common.sdc \
 		flow/top/finish.tcl flow/top/clock_groups.tcl flow/top/tile_legs.tcl $(TOP_CORNER_INPUTS) FORCE
 	$(call content_stamp,)
 

@@ -1,7 +1,7 @@
 # dwh_top finish: antennas, full rows, supply and routing checks, the final database and its timing
 
 source $::env(FLOW_DIR)/top/read_corners.tcl
-read_db $::env(RESULTS_DIR)/6_route.odb
+read_db $::env(RESULTS_DIR)/6_2_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
