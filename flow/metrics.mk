@@ -84,50 +84,45 @@ $(METRICS)/flat/%.done: export FLAT_TOP_TREE := $(if $(filter %final.def %6_rout
 $(METRICS)/flat/%.done: export FLAT_TILE_CLOCK_SLEW := 20
 
 # Power ratios
-# Activity comes from a gate-level simulation of both levels' layout netlists,
-# windowed on the bench's own FIGURE times (found by a quick RTL run first).
+# Each run is simulated at RTL twice: whole, for its pass and its FIGURE window,
+# then cut at the window's end with the window's activity dumped. That activity
+# is renamed onto both levels' netlists (register outputs, clock gate outputs,
+# SRAM pins and the top's inputs) and the timer propagates it through the rest.
 POWER_RUNS := idle half workload
 POWER_DIR := $(METRICS)/power
+POWER_INPUTS := netlists and parasitics written from $(TOP_LAYOUT) and $(TILE_LAYOUT)
 
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
-	python3 scripts/power_ratios.py ratios --dir $(POWER_DIR) --out $(METRICS)/power.txt
+	python3 scripts/power_ratios.py ratios --dir $(POWER_DIR) --inputs '$(POWER_INPUTS)' \
+	  --out $(METRICS)/power.txt --json $(METRICS)/power.json
 
-$(POWER_DIR)/%.window: rtl/files.f tb/bench.f tb/dwh_tb.sv tb/dwh_tb_pkg.sv $(TOP_RTL) tb/models/fakeram_256x128.sv scripts/power_ratios.py
+POWER_BENCH := rtl/files.f tb/bench.f tb/dwh_tb.sv tb/dwh_tb_pkg.sv $(TOP_RTL) tb/models/fakeram_256x128.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv
+
+$(POWER_DIR)/%.window: $(POWER_BENCH) scripts/power_ratios.py
 	$(call simulate_rtl,$*,$(POWER_DIR)/$*.rtl.log)
 	python3 scripts/power_ratios.py window --run $* --log $(POWER_DIR)/$*.rtl.log --out $@
 
-# Kit cell models, one copy for each flavour
-METRICS_CELLS := $(METRICS)/cells
-$(METRICS_CELLS)/models.f:
-	@mkdir -p $(@D)
-	for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
-	  for flavour in R L SL; do \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$model > $(@D)/$$(basename $$model .v)_$$flavour.v; \
-	  done; \
-	done
-	ls $(abspath $(@D))/asap7sc7p5t_*.v > $@
+$(POWER_DIR)/%.rtl.saif: $(POWER_DIR)/%.window
+	$(call simulate_activity,$*,$<,$@,$(POWER_DIR)/$*.activity.log)
 
-$(POWER_DIR)/gates.f: $(METRICS_CELLS)/models.f $(METRICS)/views/dwh_tile.v $(METRICS)/views/dwh_top.v
-	@mkdir -p $(@D)
-	printf '%s\n' tb/models/fakeram_256x128.sv $(METRICS)/views/dwh_top.v $(METRICS)/views/dwh_tile.v \
-	  '-f tb/bench.f' '-f $(METRICS_CELLS)/models.f' > $@
+$(POWER_DIR)/%.netlist.saif $(POWER_DIR)/%.activity.json &: $(POWER_DIR)/%.rtl.saif $(POWER_DIR)/%.window \
+		$(TILE_VIEWS) $(TOP_VIEWS) scripts/power_ratios.py scripts/slvt_share.py
+	python3 scripts/power_ratios.py annotate --window $(POWER_DIR)/$*.window --rtl-log $(POWER_DIR)/$*.rtl.log \
+	  --log $(POWER_DIR)/$*.activity.log --saif $< --scope dwh_tb/dut \
+	  --netlist $(METRICS)/views/dwh_tile.v $(METRICS)/views/dwh_top.v --top dwh_top \
+	  --liberty $(METRICS_LIBS) --macro fakeram_256x128 \
+	  --out-saif $(POWER_DIR)/$*.netlist.saif --out-missing $(POWER_DIR)/$*.missing --out $(POWER_DIR)/$*.activity.json
 
-# The dump of a full run is a few GB, so it is removed once its power is read.
-$(POWER_DIR)/%.power.json: $(POWER_DIR)/%.window $(POWER_DIR)/gates.f $(METRICS)/views/dwh_tile.spef \
-		$(METRICS)/views/dwh_top.spef scripts/power_ratios.tcl scripts/power_ratios.py
-	$(call simulate_gates,$(POWER_DIR)/gates.f,$*,$<,$(POWER_DIR)/$*.vcd,$(POWER_DIR)/$*.saif,$(POWER_DIR)/$*.gates.log)
-	python3 scripts/power_ratios.py activity --window $< --log $(POWER_DIR)/$*.gates.log \
-	  --saif $(POWER_DIR)/$*.saif --out $(POWER_DIR)/$*.activity.json
+$(POWER_DIR)/%.power.json: $(POWER_DIR)/%.netlist.saif $(TILE_VIEWS) $(TOP_VIEWS) scripts/power_ratios.tcl
 	$(call layout,scripts/power_ratios.tcl,$(METRICS)/logs/power_$*.log)
-	rm -f $(POWER_DIR)/$*.vcd
 
-.PRECIOUS: $(POWER_DIR)/%.window
+.PRECIOUS: $(POWER_DIR)/%.window $(POWER_DIR)/%.rtl.saif $(POWER_DIR)/%.netlist.saif $(POWER_DIR)/%.activity.json
 $(POWER_DIR)/%.power.json: export POWER_TILE_NETLIST := $(METRICS)/views/dwh_tile.v
 $(POWER_DIR)/%.power.json: export POWER_TILE_SPEF := $(METRICS)/views/dwh_tile.spef
 $(POWER_DIR)/%.power.json: export POWER_TOP_NETLIST := $(METRICS)/views/dwh_top.v
 $(POWER_DIR)/%.power.json: export POWER_TOP_SPEF := $(METRICS)/views/dwh_top.spef
+$(POWER_DIR)/%.power.json: export POWER_TREE := $(if $(filter %final.def %6_route.def %5_cts.def,$(TOP_LAYOUT)),1,0)
 $(POWER_DIR)/%.power.json: export POWER_SDC := constraints/dwh_top.func.sdc
-$(POWER_DIR)/%.power.json: export POWER_VCD = $(POWER_DIR)/$*.vcd
-$(POWER_DIR)/%.power.json: export POWER_WINDOW = $(POWER_DIR)/$*.window
-$(POWER_DIR)/%.power.json: export POWER_SCOPE := dwh_tb/dut
+$(POWER_DIR)/%.power.json: export POWER_SAIF = $(POWER_DIR)/$*.netlist.saif
 $(POWER_DIR)/%.power.json: export POWER_REPORT = $(POWER_DIR)/$*.power

@@ -25,3 +25,6 @@ with the shifted window; the window file now carries both.
 
 Neither ratio is measured. The next step is cell models that trace only
 their ports, a model built once per tile, and the three runs side by side.
+
+Record 15 replaces these runs: the activity now comes from the RTL and is
+annotated on the layout netlists.

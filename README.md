@@ -39,8 +39,8 @@ with violations and misses timing, as the status below says.
 | tile utilization 70% | 70.5% | finished tile, floorplan check |
 | channels between tiles at most 12 um | 6 um | floorplan check |
 | static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top not yet measured by the sign-off | tile sign-off |
-| idle standard-cell power at most 15% of full load | not measured: the gate-level activity runs did not finish (see runs/) | |
-| six of twelve tiles at most 58% of full load | not measured, as above | |
+| idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels, `runs/` record 15 |
+| six of twelve tiles at most 58% of full load | 52.9% (295.4 of 557.9 mW at TT), an estimate from RTL activity and the typical-only SRAM model | as above |
 | at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | `make gating` on the routed netlists of 686713e |
 | sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | testbench `+test=workload`, sign-off bench check of 686713e |
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
@@ -78,7 +78,9 @@ Closed:
   (`runs/` record 13);
 - the top is routed to GDS from committed scripts, with balanced scan chains,
   port stages next to every tile, and the floorplan check passing;
-- CI routes both levels and holds the results to `signoff/pending`.
+- CI routes both levels and holds the results to `signoff/pending`;
+- the power ratios are measured, as estimates, from the bench's RTL activity
+  annotated on the final netlists of both levels (`runs/` record 15).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
@@ -93,8 +95,6 @@ Open, each listed in `signoff/pending` with its figure and cause:
   tests;
 - our own equivalence check of the top's layout netlists ends undecided,
   while the sign-off's equivalence and rtl checks proved those of d3c0be3;
-- the power ratios are not measured: the gate-level activity runs were too
-  slow (`runs/` record 11);
 - the sign-off of the clean route of 5af2ae8 passed lvs and parasitics and
   left slack and electrical open; it had not finished routing, clocks, sdc,
   constrained, exceptions and levels when the session's time ran out, and
