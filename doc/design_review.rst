@@ -115,9 +115,10 @@ checks are the project's own scripts.
      - medium
      - Tiles are sized from the synthesized area with the growth from scan
        and repair, the channels are 6 um, and the outline is corrected from
-       the first synthesis and global route. The tile came out 67.77 um and
-       the top 580.0 x 386.6 um, because the first global routes of a
-       540 x 360 um top overflowed.
+       the first synthesis and global route. The tile came out 67.77 um. The
+       top grew from 540 x 360 um to 677.16 x 451.44 um, because the
+       global and detailed routes of the smaller outlines overflowed in
+       front of the tiles and in the spine.
      - the floorplan check (utilization, channels, keep-out)
    * - R11
      - A compute command with 256 links and an empty tile mask never finds a

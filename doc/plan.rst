@@ -323,8 +323,8 @@ needs 18 (two rows times a 3x3 link), so it takes 9 cycles with two units and
 same link element in the same cycle. A multiplier is pipelined over two
 stages, and each colour sum accumulates over three cycles. The sums are
 rounded, reconstructed and saturated, and the contribution waits in a
-two-entry result buffer, so the units keep working while it waits for its
-accumulator bank.
+three-entry result buffer, so the units keep working while two contributions
+wait for their accumulator banks.
 
 The tile retires links in the order they were loaded. A link retires once
 the grant of its last contribution has been captured, and a link with both
@@ -464,8 +464,8 @@ schedule by the same amount.
 
 The stage runs on the tile's gated clock, which must still run at G+6, when
 the stage captures beat 3. A tile reports busy while it holds the
-contribution, and the root gate stays open for eight cycles after the tile's
-last work. In the testbench runs every gate that closed still let at least
+contribution, and the root gate stays open for nine cycles after the tile's
+last work, one more than before the scatter relay. In the testbench runs every gate that closed still let at least
 nine edges through after the last edge that a port stage needed.
 
 Sequencer
@@ -733,8 +733,9 @@ maps to 15,600 cells (2,490 um2, close to the 2,500 um2 that the estimate
 implied, so the cells are simply larger on average) and the top to 57,300
 cells with 11,650 flops. One unit gave 12,800 cells a tile in a trial, so
 ``CMAC_UNITS`` stays at 2, the value nearest the estimate. After layout the
-tile holds 18,900 cells and the placed top 76,500 (repair buffers on the long
-buses and the taps of rows cut by macros), about 303,600 in all. Both levels
+tile holds 18,931 cells and the routed top 109,124 (port stages, repair
+buffers on the long buses, hold cells and the taps of rows cut by macros),
+336,296 in all. Both levels
 are well inside what one sign-off run handles.
 
 Floorplan
@@ -1050,3 +1051,22 @@ layers, chains), the scan shift simulation through every chain, flat timing
 across the hierarchy, and the four-state reset check, a short simulation in
 which no control output is unknown after reset. Their figures, the cell
 counts and the measured sustained rate are recorded with the runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 686713e, the first with the scatter relay. An
+RTL change after the freeze needs a reason from a report, a review finding or a failing test, and
+CI runs the coverage check as well as the bench and mutants. The outline at
+the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+   * - ``dwh_tile``
+     - 67.77 x 67.77 um (4,592.8 um2), core 4,430 um2
+   * - ``dwh_top``
+     - 677.16 x 451.44 um (305,697 um2), with the keep-out of 90.45 x
+       90.45 um at the north-east corner

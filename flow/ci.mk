@@ -9,8 +9,8 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 # Function
-# Mutants run from the first landing whose testbench passes.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants run from the first landing whose testbench passes, coverage from the RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function: model-test design-files ci-function-tile ci-function-top
 
