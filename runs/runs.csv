@@ -30,3 +30,6 @@ lanes pipelined 40 passes,dwh_top,5af2ae8,final,-83.2,-4147,-1.2,,0,101556,15808
 scatter relay,dwh_top,686713e,cts,-70.4,,1.1,,,102545,,305697,13_scatter_relay.rst
 scatter relay,dwh_top,686713e,grt,-32.4,,3.8,249,,109112,,305697,13_scatter_relay.rst
 scatter relay,dwh_top,686713e,final,-33.2,-128,-7.0,,0,109112,16698,305697,13_scatter_relay.rst
+routed repair,dwh_top,084543c,route,-33.2,-128,-7.0,,0,109112,,305697,14_routed_repair.rst
+routed repair,dwh_top,084543c,eco,6.5,0,3.2,,0,109124,,305697,14_routed_repair.rst
+routed repair,dwh_top,084543c,final,6.5,0,3.2,,0,109124,16700,305697,14_routed_repair.rst
