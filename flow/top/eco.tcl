@@ -12,6 +12,14 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
+# Scan enable tree
+# Case analysis holds scan_en constant in both modes, and the timer computes no
+# slew on a constant net, so no earlier repair saw the enable tree. The sign-off
+# checks its slew all the same, and found 46 pins up to 376 ps against the
+# 320 ps limit. For this stage the enable is freed, with no path from it timed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # Before
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set before [format "setup SS %.1f ps (TNS %.1f), hold FF %.1f ps" \
@@ -52,12 +60,13 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter $
 # and hold on scan hops between tiles' port stages, and the sign-off of an
 # earlier layout read 67 repair buffers' inputs 10 ps over the 320 ps slew
 # limit. Each round repairs on extracted wires, routes the touched nets again
-# and keeps the round only if it gained. Setup aims 5 ps past zero, hold 3 ps,
-# and slew 5% under the limit, since the sign-off's extraction reads a little
-# worse than the flow's on those nets.
+# and keeps the round only if it gained. Setup aims 5 ps past zero and slew 5%
+# under the limit. Hold aims 8 ps past zero: with the sign-off's parasitics,
+# flat timing read the fill_data inputs and tile 1's scatter leg 5 ps worse
+# than the flow's own extraction does.
 set routed_repair_rounds       $::env(TOP_ECO_ROUNDS)
 set routed_repair_setup_margin 5
-set routed_repair_hold_margin  3
+set routed_repair_hold_margin  8
 set routed_repair_slew_margin  5
 set routed_repair_passes       $::env(TOP_ROUTE_ITERATIONS)
 set routed_repair_rules        $::env(PLATFORM_DIR)/rcx_patterns.rules

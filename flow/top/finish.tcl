@@ -57,6 +57,14 @@ report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $repor
 report_checks -scenes SS -path_delay min -group_path_count 3 -digits 1 > $reports/7_final_hold_ss.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_electrical.rpt
 report_clock_skew -digits 1 > $reports/7_final_skew.rpt
+
+# The scan enable tree's slews, which case analysis hides from the reports above
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/7_final_electrical_scan_en.rpt
+set report [open $reports/7_final_electrical_scan_en.rpt]
+set scan_en_limit_violations [regexp -all {VIOLATED} [read $report]]
+close $report
 report_design_area > $reports/7_final_area.rpt
 
 source $::env(FLOW_DIR)/top/clock_groups.tcl
@@ -92,6 +100,7 @@ puts $summary [format "hold_ff_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack -m
 puts $summary [format "hold_ff_tns_ps %.1f" [sta::total_negative_slack -min -corner FF]]
 puts $summary [format "hold_ff_worst_slack_ps %.1f" [sta::worst_slack -min -corner FF]]
 puts $summary [format "hold_ss_worst_slack_ps %.1f" [sta::worst_slack -min -corner SS]]
+puts $summary [format "scan_en_limit_violations %d" $scan_en_limit_violations]
 puts $summary [format "router_violations %d" $router_violations]
 puts $summary [format "antenna_nets %d" $antenna_nets]
 close $summary
