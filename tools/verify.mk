@@ -1,10 +1,10 @@
 # Checks on the netlists of both levels: equivalence with the RTL, scan shift
-# and the four-state reset check.
+# and the four-state reset check. The top's bench with its white-box checks.
 
 TILE_VERIFY := $(TILE_DIR)/verify
 TOP_VERIFY  := $(TOP_DIR)/verify
 
-.PHONY: equiv-tile equiv-tile-synth equiv-top equiv-top-synth scan-tile scan-top reset-check
+.PHONY: equiv-tile equiv-tile-synth equiv-top equiv-top-synth scan-tile scan-top reset-check bench-checks
 
 # Netlists for the checks
 # Each level gives a full netlist for simulation and a copy without the scan
@@ -130,3 +130,25 @@ reset-check:
 	  $(RESET_TILE_RTL) tb/reset/dwh_tile_reset_tb.sv,reset check: dwh_tile outputs known)
 	$(call simulate,dwh_top_reset_tb,$(TOP_VERIFY)/reset.log,tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
 	  $(RESET_TOP_RTL) tb/reset/dwh_top_reset_tb.sv,reset check: dwh_top outputs known)
+
+# White-box checks
+# Every run of the top's bench, in four states, with tb/dwh_tb_checks.sv bound
+# into the design. The sign-off runs the bench without that file, because it
+# takes no bench that reaches inside the design.
+BENCH_CHECKS_DIR ?= $(TOP_VERIFY)/checks
+
+bench-checks:
+	@mkdir -p $(BENCH_CHECKS_DIR)
+	@failed=0; \
+	for plusargs in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	  name=$$(echo "$$plusargs" | tr -d '+'); log=$(BENCH_CHECKS_DIR)/$$name.log; \
+	  timeout $(SIM_TIMEOUT_S) poppy sim --threads $(THREADS) --seed $(SIM_SEED) --top dwh_tb \
+	    -f rtl/files.f tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv -f tb/bench.f tb/dwh_tb_checks.sv \
+	    $$(echo "$$plusargs" | tr ',' ' ') > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "bench-checks $$name: FAIL, exit $$status, see $$log"; grep -m 5 '^BENCH FAIL' $$log; failed=1; \
+	  else \
+	    echo "bench-checks $$name: pass"; \
+	  fi; \
+	done; \
+	exit $$failed
