@@ -656,8 +656,10 @@ the two synchronizer flops every flop is a plain D flop that scan can
 replace. The core's internal reset is held for
 several cycles after the synchronizer releases it, long enough to pass the
 reset registers in front of the tiles and the tiles' own input flops. While a
-domain's reset is asserted, every clock gate in that domain is forced open, so
-every flop sees reset edges.
+domain's reset is asserted, every clock gate in that domain that clocks reset
+flops is forced open, so every such flop sees reset edges. The gates of the
+link broadcast and the command transfer registers clock only flops without a
+reset and stay closed in reset.
 
 A core reset alone:
 
@@ -967,8 +969,9 @@ Enables and the operand hold on the multipliers come from the valid and stall
 signals of the previous stage. They are registered one cycle early and
 duplicated per group, so no enable is a long combinational fan-out in the
 cycle it acts. Multiplier operands are registers on a gated clock, so an idle
-multiplier's inputs do not move. Every gate is forced open while its domain is
-in reset, and in shift mode through its SE pin.
+multiplier's inputs do not move. Every gate in front of reset flops is forced open
+while its domain is in reset, and every gate opens in shift mode through its
+SE pin.
 
 The targets are at least 90% of flops behind a gate, idle standard-cell power
 at most 15% of full-load standard-cell power, and total power with six of

@@ -18,4 +18,4 @@ signoff-top: signoff-tile
 # Every check runs, and make fails at the end if any of them failed.
 signoff-checks: signoff-top
 	$(MAKE) -k check-floorplan TILE_CHECK_DEF=$(TILE_DIR)/final.def \
-	  equiv-tile equiv-top scan-tile scan-top reset-check slvt gating power flat-timing
+	  equiv-tile equiv-top scan-tile scan-top reset-check bench-checks slvt gating power flat-timing

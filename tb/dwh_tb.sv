@@ -17,6 +17,7 @@ module dwh_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     high_time = clk_period_ns / 2.0;
     low_time = clk_period_ns - high_time;
+    core_half_period_ns = high_time;
     #0.2;
     forever begin
       #(low_time) clk = 1'b1;
@@ -103,6 +104,7 @@ module dwh_tb;
   string test_name = "workload";
 
   function automatic void finish_run();
+    error_count += check_errors;
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -419,6 +421,20 @@ module dwh_tb;
     end else begin
       reset_edges <= 0;
     end
+  end
+
+  // Reset windows of the clock gate checks
+  // The core window opens some edges after the reset has taken effect, once
+  // the reset registers in front of the tiles and the tiles' own input flops
+  // have passed it on. ahb_hresetn reaches the fabric's gates directly.
+  localparam int GATE_RESET_EDGES = 4;
+
+  always @(posedge clk)
+    core_reset_held <= !rst_n && reset_edges >= GATE_RESET_EDGES;
+
+  always begin
+    fabric_reset_held = !ahb_hresetn;
+    @(ahb_hresetn);
   end
 
   // The core reset takes effect at the third rising edge after rst_n falls,

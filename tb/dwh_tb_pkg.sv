@@ -54,6 +54,39 @@ package dwh_tb_pkg;
     logic [191:0] beat0;
   } link_t;
 
+  // Shared with the white-box checks of dwh_tb_checks.sv
+  // The bench sets the clocks' half periods and the two reset windows; a
+  // window opens once that domain's reset has reached every gate.
+  realtime core_half_period_ns = 0.37035;
+  realtime fabric_half_period_ns = 1.25;
+  bit core_reset_held = 1'b0;
+  bit fabric_reset_held = 1'b0;
+  int check_errors = 0;
+
+  function automatic void check_fail(string message);
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    check_errors++;
+  endfunction
+
+  // Gates in front of data registers without a reset: the link port, its
+  // two-entry buffer and broadcast stages, and the transfer registers
+  localparam int UNRESET_GATES = 7;
+  localparam string UNRESET_GATE_NAMES [UNRESET_GATES] = '{
+    "u_link_bcast.u_port_gate.", "u_link_bcast.u_entry0_gate.", "u_link_bcast.u_entry1_gate.",
+    "u_link_bcast.u_shared_gate.", "u_link_bcast.u_row0_gate.", "u_link_bcast.u_row1_gate.",
+    "u_cdc.u_transfer_gate."
+  };
+
+  function automatic bit gate_without_reset(string path);
+    foreach (UNRESET_GATE_NAMES[n]) begin
+      string name = UNRESET_GATE_NAMES[n];
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Static methods are compiled once instead of being copied into every
   // caller, which keeps the bench quick to build.
   class reference;

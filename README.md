@@ -128,6 +128,7 @@ Other entry points:
 | `make place-top`, `make cts-top` | top layout stages |
 | `make equiv-tile`, `make equiv-top` | equivalence of the last netlists with the RTL |
 | `make scan-tile`, `make scan-top`, `make reset-check` | scan flush through every chain, four-state reset check |
+| `make bench-checks` | every run of the top's bench with the white-box checks of `tb/dwh_tb_checks.sv` bound into the RTL (clock gates open in reset, reset synchronizer, transfer registers, multiplier operands, tile busy in reset) |
 | `make slvt`, `make gating`, `make power`, `make flat-timing` | our own target scripts |
 | `make check-floorplan` | floorplan and scan rules on both levels |
 | `make model-test` | reference model against its independently computed cases |
