@@ -33,6 +33,38 @@ clock pin moved first +6.5 / 0              +3.2       +12       0
 ===================== ===================== ========== ========= =====
 
 The stage took 12 minutes on 8 threads, and the finish and GDS 1.5 minutes.
+
+Sign-off of that layout (commit 084543c, all checks but drc; the run was
+stopped in its last timing audits, before clocks, sdc, constrained,
+exceptions and levels reported) passed slack in both modes at both corners,
+setup +9.6 ps at SS and hold +2.0 ps at FF, and parasitics, lvs, placement,
+grid, crossings, gatesim, equiv, rtl, bench, coverage and mutants. It failed
+electrical on 45 pins of the scan enable tree, up to 375.6 ps against the
+320 ps slew limit:
+
+    fail slew/func/SS: 45 pins over; worst max_cap159141/A 0.3756 ns (at most 0.32)
+
+Case analysis holds ``scan_en`` at 0 in func and at 1 in shift, and the
+layout tool's timer computes no slew on a constant net, so no repair ever
+saw the enable tree: the flow read 98 ps on that pin where the sign-off's
+timer, on the same parasitics, reads 376 ps. Freed of its case analysis
+(with a false path from the port, so that nothing new is timed), the flow's
+own report finds the same 45 pins. Commit a86a6ae frees the enable for the
+repair stage's session and reports the tree's limits in the finish.
+
+Flat timing with the sign-off's parasitics, in place of our own extraction
+of the views, read setup +3.4 ps at SS and hold -1.1 ps at FF on the
+fill_data[119] input, where the flow's report gives +4.5 ps. The repair now
+aims hold 8 ps past zero instead of 3.
+
+===================== ===================== ========== ========= ===== ========
+try                   setup SS WNS / TNS    hold FF    cells     DRC   enable
+                                                                       tree
+===================== ===================== ========== ========= ===== ========
+084543c (hold 3 ps)   +6.5 / 0              +3.2       +12       0     45 pins
+a86a6ae (hold 8 ps,   +5.7 / 0              +8.2       +60       0     0
+enable freed)
+===================== ===================== ========== ========= ===== ========
 The final report has no slew, capacitance or fanout violation (5% slew
 margin in the repair), SLVT is 13.2% at the top and 10.1% over the chip,
 and 98.7% of the top's flops (99.6% of the chip's) sit behind clock gates.
