@@ -59,12 +59,25 @@ gating: $(METRICS_TILE_NETLIST) $(METRICS_TOP_NETLIST)
 
 # Flat timing
 # One session a corner and mode, as the sign-off times them. Use make -k to see
-# all four when one fails.
+# all four when one fails. On the final layouts the levels take the sign-off's
+# parasitics of each corner (FLAT_PARASITICS = signoff), so a run of both
+# levels' sign-off must come first. Our own extraction of the views keeps the
+# coupling capacitance and read the top's long legs 20 to 30 ps slower than the
+# sign-off's (runs/ record 14); it serves the earlier stages (views).
+FLAT_PARASITICS ?= signoff
+FLAT_SIGNOFF_DIR := $(BUILD)/signoff
+FLAT_SPEF_INPUTS := $(if $(filter signoff,$(FLAT_PARASITICS)), \
+  $(foreach level,dwh_tile dwh_top,$(foreach corner,SS FF,$(FLAT_SIGNOFF_DIR)/$(level)/parasitics/$(corner).spef)), \
+  $(METRICS)/views/dwh_tile.spef $(METRICS)/views/dwh_top.spef)
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
+
+$(FLAT_SIGNOFF_DIR)/%.spef:
+	@echo "flat timing: $@ is missing: run the sign-off of both levels first, or set FLAT_PARASITICS=views" >&2; exit 1
+
 flat-timing: $(foreach run,$(FLAT_RUNS),$(METRICS)/flat/$(run).done)
 	@cat $(foreach run,$(FLAT_RUNS),$(METRICS)/flat/$(run).txt)
 
-$(METRICS)/flat/%.done: $(METRICS)/views/dwh_tile.spef $(METRICS)/views/dwh_top.spef \
+$(METRICS)/flat/%.done: $(METRICS)/views/dwh_tile.v $(METRICS)/views/dwh_top.v $(FLAT_SPEF_INPUTS) \
 		constraints/dwh_top.func.sdc constraints/dwh_top.shift.sdc constraints/dwh_top.common.sdc scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	$(call layout,scripts/flat_timing.tcl,$(METRICS)/logs/flat_$*.log)
@@ -75,9 +88,14 @@ $(METRICS)/flat/%.done: export CORNER = $(word 1,$(subst _, ,$*))
 $(METRICS)/flat/%.done: export FLAT_SDC = constraints/dwh_top.$(word 2,$(subst _, ,$*)).sdc
 $(METRICS)/flat/%.done: export FLAT_REPORT = $(METRICS)/flat/$*
 $(METRICS)/flat/%.done: export FLAT_TILE_NETLIST := $(METRICS)/views/dwh_tile.v
-$(METRICS)/flat/%.done: export FLAT_TILE_SPEF := $(METRICS)/views/dwh_tile.spef
 $(METRICS)/flat/%.done: export FLAT_TOP_NETLIST := $(METRICS)/views/dwh_top.v
+ifeq ($(FLAT_PARASITICS),signoff)
+$(METRICS)/flat/%.done: export FLAT_TILE_SPEF = $(FLAT_SIGNOFF_DIR)/dwh_tile/parasitics/$(word 1,$(subst _, ,$*)).spef
+$(METRICS)/flat/%.done: export FLAT_TOP_SPEF = $(FLAT_SIGNOFF_DIR)/dwh_top/parasitics/$(word 1,$(subst _, ,$*)).spef
+else
+$(METRICS)/flat/%.done: export FLAT_TILE_SPEF := $(METRICS)/views/dwh_tile.spef
 $(METRICS)/flat/%.done: export FLAT_TOP_SPEF := $(METRICS)/views/dwh_top.spef
+endif
 $(METRICS)/flat/%.done: export FLAT_TOP_TREE := $(if $(filter %final.def %6_route.def %5_cts.def,$(TOP_LAYOUT)),1,0)
 # With the top still unbuilt, the tiles' roots get the slew that the clock
 # port's BUFx2 gave them in the tile's own flow (about 20 ps at SS).

@@ -88,3 +88,20 @@ drives the tile's clock pin, and its wires 20 to 30 ps more delay on the
 long legs. The flat views are extracted with coupling capacitance kept in
 the SPEF, the flow's timing without. Flat hold misses inside tile 1's
 scatter leg, from the tile's result register to the top's scatter stage.
+
+Flat timing on the layout of a86a6ae, now with the sign-off's parasitics of
+both levels at each corner (`make flat-timing`, FLAT_PARASITICS = signoff):
+
+======== ======= ============================ =========================
+corner   mode    setup WNS (ps)               hold WNS (ps)
+======== ======= ============================ =========================
+SS       func    +8.1                         +21.8
+SS       shift   +6,677.0                     +21.8
+FF       func    +117.8                       +1.9
+FF       shift   +7,072.3                     +1.9
+======== ======= ============================ =========================
+
+The worst flat hold path is the drain_ready input (+1.9 ps). The reader
+warns that the tile's SPEF holds several entries for some nets and sums
+them.
+
