@@ -1,6 +1,7 @@
 # Lujanto-DWH build: synthesis and layout of dwh_tile and dwh_top
 
-THREADS      ?= 4
+# The route depends on the thread count, and the recorded figures come from 8.
+THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        := build
