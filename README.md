@@ -17,96 +17,91 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Figures come from commit 686713e (RTL with the scatter relay, scripts of
-5af2ae8), built with the committed scripts on 8 threads, unless a row names
-another run. The tile's layout and
-sign-off are the same at that commit as at 1f390b7, where its sign-off ran.
-The sign-off of the top ran on the layout before commit a152784 pipelined the
-accumulator lanes, in a history of this repository that was not kept
-(commits d3c0be3 and 5054f1f; a rebuild of 42a67dd gave the same placement, tree and global-route figures as d3c0be3), and has
-not run on the current layout. The design is not signed off: the top routes
-with violations and misses timing, as the status below says.
+Figures come from commit a86a6ae (RTL of 686713e, frozen there), built from a
+clean build folder with the committed scripts on 8 threads, unless a row
+names another run. The design is not signed off: the tile passes its
+sign-off in full, and the top's open items are listed below and in
+`signoff/pending`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | tile sign-off of 1f390b7, SIGNOFF PASS |
-| core clock at SS, top | setup -33.2 ps (TNS -0.13 ns) on gather beats to far tiles, hold -7.0 ps at FF on scan shift paths between tiles' port stages | flow's final report of 686713e, `runs/` record 13 |
-| core clock, flat across both levels | setup -65.6 ps at SS in func (met in shift), hold -24.8 ps at FF on the same scan shift paths | `make flat-timing` on 686713e |
-| core clock at SS, top, before the lanes were pipelined | setup -217.7 ps (1,812 of 39,241 endpoints) inside the accumulator banks, hold -5.6 ps at FF | top sign-off of d3c0be3, slack |
+| core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | tile sign-off, SIGNOFF PASS |
+| core clock at SS, top | setup +9.6 ps at SS, hold +4.9 ps at FF, in both modes, extracted | top sign-off of a86a6ae, slack passes; flow's final report +5.7 / +8.2 ps |
+| core clock, flat across both levels | setup +8.1 ps at SS, hold +1.9 ps at FF, both modes met | `make flat-timing` on the sign-off's parasitics of both levels, `runs/` record 14 |
 | fabric clock 400 MHz, asynchronous | crossings bounded by `set_max_delay` with reasons; the crossings check passes | top sign-off, crossings |
-| uncertainty 22 ps setup, 8 ps hold; port budgets | in the SDC of both levels and modes; sdc, constrained and exceptions pass | early sign-off, both levels |
-| SLVT at most 35% of cells | tile 8.7%, top 13.2%, chip 10.1% | `make slvt` on the routed netlists of 686713e |
+| uncertainty 22 ps setup, 8 ps hold; port budgets | in the SDC of both levels and modes; sdc, constrained and exceptions pass | tile sign-off; early sign-off of the top in CI |
+| SLVT at most 35% of cells | tile 8.7%, top 13.2%, chip 10.1% | `make slvt` on the final netlists |
 | tile utilization 70% | 70.5% | finished tile, floorplan check |
 | channels between tiles at most 12 um | 6 um | floorplan check |
-| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top not yet measured by the sign-off | tile sign-off |
-| idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels, `runs/` record 15 |
+| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top not yet reported by the sign-off | tile sign-off |
+| idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels of 084543c, `runs/` record 15 |
 | six of twelve tiles at most 58% of full load | 52.9% (295.4 of 557.9 mW at TT), an estimate from RTL activity and the typical-only SRAM model | as above |
-| at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | `make gating` on the routed netlists of 686713e |
-| sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | testbench `+test=workload`, sign-off bench check of 686713e |
+| at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | `make gating` on the final netlists |
+| sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | testbench `+test=workload`, sign-off bench check |
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
-| full scan | tile 4 chains of 1,005 flops; top 16 chains, the 15 clk chains 3,961 to 4,020 flops; every chain flushed | floorplan check, `make scan-tile`, `make scan-top` |
-| about 320,000 cells, 40 SRAMs | 336,284 cells after layout (top 109,112, tile 18,931 x 12) | `make slvt` on 686713e |
-| sign-off at both levels | tile SIGNOFF PASS; top not signed off: on the clean route of 5af2ae8, lvs and parasitics pass, slack (setup -72.8 ps, hold -1.7 ps) and electrical (67 slew pins) are open, and routing, clocks, sdc, constrained, exceptions and levels had not reported; drc failed on d3c0be3; not yet run on 686713e | tile: 1f390b7; top: `signoff/excerpts/dwh_top.txt` |
+| full scan | tile 4 chains of 1,005 flops; top 16 chains; every chain flushed on the final netlists | floorplan check, `make scan-tile`, `make scan-top` |
+| about 320,000 cells, 40 SRAMs | 336,344 cells after layout (top 109,172, tile 18,931 x 12) | `make slvt` |
+| sign-off at both levels | tile SIGNOFF PASS; top not signed off: the run on a86a6ae has passed 18 checks so far, slack and electrical among them (below); drc has not run on it | `signoff/excerpts/` |
 
-The tile's sign-off report lines are in `signoff/excerpts/`, and every run
-that decided something has a record in `runs/`.
+The outline at the RTL freeze (commit 686713e) is a tile of 67.77 x 67.77 um
+and a top die of 677.16 x 451.44 um (305,697 um2), with a keep-out of
+90.45 um on a side at its north-east corner. The sign-off report lines are
+in `signoff/excerpts/`, and every run that decided something has a record in
+`runs/`.
 
 ## Status
 
 The repository holds the specification, the reference model, the full RTL at
 its planned size (12 tiles with two CMAC units each, 40 SRAMs), the
 testbench, constraints for both levels and modes, and the layout flow of both
-levels to GDS.
+levels to GDS, with a repair stage on the routed top.
 
 Closed:
 
+- the RTL is frozen at commit 686713e (see the specification, section RTL
+  freeze); CI runs coverage from then on;
 - the tile is laid out to GDS from committed scripts and passes the full
   sign-off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`);
 - the testbench's ten runs, coverage (99.8% of lines, 99.8% of branches) and
-  mutants (86.7% of all, 80% of control) pass at the top on commit 686713e;
-  gate-level simulation and equivalence with the synthesized netlist and
-  with the RTL passed on d3c0be3;
-- the accumulator lanes' read-modify-write is pipelined with a bypass
-  (commit a152784), which removed every setup miss inside the accumulator
-  banks (`runs/` record 12);
-- the top's detailed route stops after a pass count, so it repeats at a
-  fixed thread count, and with 40 passes the top routes with no violation
-  (commit 5af2ae8);
-- flat timing across both levels runs on the routed layout;
-- a scatter relay register per tile (commit 686713e) removed the scatter
-  legs' setup misses, and the top routes clean with -33.2 ps of setup
-  (`runs/` record 13);
-- the top is routed to GDS from committed scripts, with balanced scan chains,
-  port stages next to every tile, and the floorplan check passing;
-- CI routes both levels and holds the results to `signoff/pending`;
+  mutants (86.7% of all, 80% of control, against 85% and 70%) pass at both
+  levels;
+- the top is routed to GDS from committed scripts with no router violation,
+  and a scripted repair stage on the routed database (`make eco-top`,
+  `runs/` record 14) closes setup and hold in the flow's timing and mends the
+  scan enable tree's slew;
 - the power ratios are measured, as estimates, from the bench's RTL activity
-  annotated on the final netlists of both levels (`runs/` record 15).
+  annotated on the final netlists of both levels (`runs/` record 15);
+- the scan flush passes through every chain of both levels' final netlists,
+  the four-state reset check passes, and the tile's final netlist is proved
+  equal to its RTL;
+- CI routes both levels, repairs the top and holds the results to
+  `signoff/pending`.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open:
 
-- the top misses setup by 33.2 ps on gather beats to far tiles, an input
-  bank's fill flag and the fill_ready output (65.6 ps in flat timing), and
-  hold by 7.0 ps at FF on scan shift paths between neighbouring tiles' port
-  stages (24.8 ps flat); these are for an ECO on the routed database;
-- eight mutants survive at the top (reset synchronizer stage held high,
-  fill start held low, one arbiter priority term, a tile's busy status in
-  reset, a bank's slot-gate reset term inverted, two CMAC and result gate
-  reset terms, and the fabric's command commit held high) and need better
-  tests;
-- our own equivalence check of the top's layout netlists ends undecided,
-  while the sign-off's equivalence and rtl checks proved those of d3c0be3;
-- the sign-off of the clean route of 5af2ae8 passed lvs and parasitics and
-  left slack and electrical open; it had not finished routing, clocks, sdc,
-  constrained, exceptions and levels when the session's time ran out, and
-  the layout with the scatter relay (686713e) has not been through it;
-- the top's first full sign-off run passed lock, size, design, structure,
-  bench, coverage, equiv, gatesim, placement, grid, crossings, power, corners
-  and macros (mutants and rtl passed on a rerun), and failed drc, electrical,
-  parasitics and slack; it hit its own two-hour time-out before routing, lvs,
-  ir, clocks, sdc, constrained, exceptions and levels reported
-  (`signoff/excerpts/dwh_top.txt`);
-- the RTL is not frozen: the top has not yet been signed off with the
-  pipelined lanes and the scatter relay.
+- the top's sign-off run on the layout of a86a6ae (all checks but drc) was
+  still running when this landed. It had passed lock, size, structure,
+  design, bench, coverage, equiv, rtl, placement, gatesim, mutants,
+  crossings, lvs, power, electrical, parasitics, slack and corners. Grid,
+  ir, routing, macros, clocks, sdc, constrained, exceptions and levels had
+  not yet reported;
+- the run before it, on the layout of 084543c, failed electrical on 45 pins
+  of the scan enable tree, which commit a86a6ae repairs (`runs/` record 14);
+- drc has not run on the current layout: the deck reads 626 windows of the
+  top in about two hours, and it did not fit in memory beside the other
+  checks (a first try ran out of memory and was stopped). The row in
+  `signoff/pending` still gives the figures of the old layout of d3c0be3,
+  whose route had not closed;
+- eight mutants survive at the top and six in the tile. Those at the top
+  change no port of the top or only a latency or order that the
+  specification leaves open (reset release, fill_ready after a fill starts,
+  the accumulator banks' grant order). `make bench-checks` has white-box
+  checks that catch five of them (clock gates open in reset, the reset
+  synchronizer, the transfer registers, idle multiplier operands, a tile's
+  busy status in reset), but the sign-off's mutant runs take no check that
+  reaches inside the design, so they still count as survivors there;
+- the locked limits plan twice the requirements' cell estimate, which stays
+  listed in `signoff/pending`.
 
 ## Building and testing
 
@@ -115,9 +110,11 @@ The test command, which CI runs from `.ci/run` on a clean clone, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, testbench,
-mutants) at both levels, lays out the tile to routing and the top as far as
-its flow goes, and then runs the floorplan check, the early sign-off on each
-placed database and the equivalence of the last netlists with the RTL.
+coverage, mutants) at both levels, lays out both levels to their final
+databases (the top through its repair stage), and then runs the floorplan
+check, the early sign-off on each placed database and the equivalence of the
+last netlists with the RTL. `make signoff` rebuilds both levels to GDS, runs
+the sign-off command on each and then our own checks and target scripts.
 
 Other entry points:
 
@@ -125,7 +122,8 @@ Other entry points:
 |---|---|
 | `make synth-tile`, `make synth-top` | synthesis of each level |
 | `make route-tile`, `make gds-tile`, `make abstract-tile` | tile layout, GDS and views for the top |
-| `make place-top`, `make cts-top` | top layout stages |
+| `make place-top`, `make cts-top`, `make grt-top`, `make route-top` | top layout stages |
+| `make eco-top`, `make gds-top` | repair on the routed top, finish and GDS |
 | `make equiv-tile`, `make equiv-top` | equivalence of the last netlists with the RTL |
 | `make scan-tile`, `make scan-top`, `make reset-check` | scan flush through every chain, four-state reset check |
 | `make bench-checks` | every run of the top's bench with the white-box checks of `tb/dwh_tb_checks.sv` bound into the RTL (clock gates open in reset, reset synchronizer, transfer registers, multiplier operands, tile busy in reset) |
