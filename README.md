@@ -33,15 +33,15 @@ sign-off in full, and the top's open items are listed below and in
 | SLVT at most 35% of cells | tile 8.7%, top 13.2%, chip 10.1% | `make slvt` on the final netlists |
 | tile utilization 70% | 70.5% | finished tile, floorplan check |
 | channels between tiles at most 12 um | 6 um | floorplan check |
-| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top not yet reported by the sign-off | tile sign-off |
+| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top 0.72% (VDD), 0.85% (VSS) | tile sign-off; top sign-off of a86a6ae, ir |
 | idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels of 084543c, `runs/` record 15 |
 | six of twelve tiles at most 58% of full load | 52.9% (295.4 of 557.9 mW at TT), an estimate from RTL activity and the typical-only SRAM model | as above |
 | at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | `make gating` on the final netlists |
 | sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | testbench `+test=workload`, sign-off bench check |
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
-| full scan | tile 4 chains of 1,005 flops; top 16 chains; every chain flushed on the final netlists | floorplan check, `make scan-tile`, `make scan-top` |
+| full scan | tile 4 chains of 1,005 flops; top 16 chains (15 clk chains of 4,566 to 4,567 flops, one hclk chain of 289); every chain flushed on the final netlists | floorplan check, `make scan-tile`, `make scan-top` |
 | about 320,000 cells, 40 SRAMs | 336,344 cells after layout (top 109,172, tile 18,931 x 12) | `make slvt` |
-| sign-off at both levels | tile SIGNOFF PASS; top not signed off: the run on a86a6ae has passed 18 checks so far, slack and electrical among them (below); drc has not run on it | `signoff/excerpts/` |
+| sign-off at both levels | tile SIGNOFF PASS; top not signed off: the run on a86a6ae passed every check that reported (24, slack, electrical and ir among them), its routing check finds markers, and drc has not run on it | `signoff/excerpts/` |
 
 The outline at the RTL freeze (commit 686713e) is a tile of 67.77 x 67.77 um
 and a top die of 677.16 x 451.44 um (305,697 um2), with a keep-out of
@@ -80,11 +80,14 @@ Closed:
 Open:
 
 - the top's sign-off run on the layout of a86a6ae (all checks but drc) was
-  still running when this landed. It had passed lock, size, structure,
-  design, bench, coverage, equiv, rtl, placement, gatesim, mutants,
-  crossings, lvs, power, electrical, parasitics, slack and corners. Grid,
-  ir, routing, macros, clocks, sdc, constrained, exceptions and levels had
-  not yet reported;
+  still running its routing check when this landed. Every other check had
+  passed: lock, size, structure, design, bench, coverage, equiv, rtl,
+  placement, gatesim, mutants, crossings, lvs, power, electrical, parasitics, slack, corners,
+  exceptions, constrained, clocks, sdc, grid, ir (0.72% on VDD and 0.85% on
+  VSS, against 2%) and macros; levels comes last. The routing check's strips
+  read so far hold about 800 markers of the kit's rules that the router's
+  own check does not count, mostly end-of-line keep-out and minimum width
+  on M4 and M5 (see `signoff/pending`), so routing is expected to fail;
 - the run before it, on the layout of 084543c, failed electrical on 45 pins
   of the scan enable tree, which commit a86a6ae repairs (`runs/` record 14);
 - drc has not run on the current layout: the deck reads 626 windows of the
