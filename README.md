@@ -41,7 +41,7 @@ sign-off in full, and the top's open items are listed below and in
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
 | full scan | tile 4 chains of 1,005 flops; top 16 chains (15 clk chains of 4,566 to 4,567 flops, one hclk chain of 289); every chain flushed on the final netlists | floorplan check, `make scan-tile`, `make scan-top` |
 | about 320,000 cells, 40 SRAMs | 336,344 cells after layout (top 109,172, tile 18,931 x 12) | `make slvt` |
-| sign-off at both levels | tile SIGNOFF PASS; top not signed off: the run on a86a6ae passed every check that reported (24, slack, electrical and ir among them), its routing check finds markers, and drc has not run on it | `signoff/excerpts/` |
+| sign-off at both levels | tile SIGNOFF PASS; top not signed off: on a86a6ae every check but drc passes (SIGNOFF PARTIAL, 28 passed), and drc has not run on it | `signoff/excerpts/` |
 
 The outline at the RTL freeze (commit 686713e) is a tile of 67.77 x 67.77 um
 and a top die of 677.16 x 451.44 um (305,697 um2), with a keep-out of
@@ -79,20 +79,15 @@ Closed:
 
 Open:
 
-- the top's sign-off run on the layout of a86a6ae (all checks but drc) was
-  still running its routing check when this landed. Every other check had
-  passed: lock, size, structure, design, bench, coverage, equiv, rtl,
-  placement, gatesim, mutants, crossings, lvs, power, electrical, parasitics, slack, corners,
-  exceptions, constrained, clocks, sdc, grid, ir (0.72% on VDD and 0.85% on
-  VSS, against 2%) and macros; levels comes last. The routing check's strips
-  read so far hold about 800 markers of the kit's rules that the router's
-  own check does not count, mostly end-of-line keep-out and minimum width
-  on M4 and M5 (see `signoff/pending`), so routing is expected to fail;
+- the top's sign-off on the layout of a86a6ae ran every check but drc and
+  ended SIGNOFF PARTIAL with 28 passed and none failed, slack, electrical,
+  routing, ir (0.72% on VDD, 0.85% on VSS, against 2%) and levels among them;
+  it is not a sign-off until drc has run on the same layout;
 - the run before it, on the layout of 084543c, failed electrical on 45 pins
   of the scan enable tree, which commit a86a6ae repairs (`runs/` record 14);
 - drc has not run on the current layout: the deck reads 626 windows of the
-  top in about two hours, and it did not fit in memory beside the other
-  checks (a first try ran out of memory and was stopped). The row in
+  top in about two hours, and a first try beside the other checks ran the
+  machine out of memory and was stopped. It is the next run, on its own. The row in
   `signoff/pending` still gives the figures of the old layout of d3c0be3,
   whose route had not closed;
 - eight mutants survive at the top and six in the tile. Those at the top
