@@ -105,3 +105,12 @@ The worst flat hold path is the drain_ready input (+1.9 ps). The reader
 warns that the tile's SPEF holds several entries for some nets and sums
 them.
 
+
+Sign-off of the layout of a86a6ae, every check but drc, took 186 minutes
+on 8 cores and ended SIGNOFF PARTIAL with 28 checks passed and none failed:
+setup +9.6 ps at SS and hold +4.9 ps at FF in both modes, no slew violation,
+static drop 0.72% on VDD and 0.85% on VSS, and routing, clocks, sdc,
+constrained, exceptions and levels passing for the first time at the top.
+The routing check's strip reports hold about 800 markers of end-of-line,
+width and spacing rules, which it does not count against the layout. drc was
+not run on this layout.
