@@ -49,9 +49,18 @@ fi
 
 # Job
 hints=""
-if [[ -n "${EQUIV_HINTS:-}" && -d "${EQUIV_HINTS:-}" ]]; then
+if [[ -n "${EQUIV_HINTS:-}" ]]; then
+  [[ -s "$EQUIV_HINTS/hints.lec" ]] || fail "no synthesis stages in $EQUIV_HINTS"
   cp -r "$EQUIV_HINTS" "$EQUIV_DIR/in/hints"
   hints="'in/hints'"
+fi
+
+# The stages name the black boxes without defining them, and the checker reads
+# no stage that holds an undefined module, so each gets the boxes' stubs.
+if [[ -n "$hints" && -n "${EQUIV_BLACKBOXES:-}" ]]; then
+  for stage in "$EQUIV_DIR"/in/hints/*.v; do
+    cat "$EQUIV_DIR/in/ref.v.boxes" >> "$stage"
+  done
 fi
 clocks=$(printf "'%s', " $EQUIV_CLOCKS)
 lib_list=$(printf "'%s', " $EQUIV_LIBS)

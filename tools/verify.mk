@@ -57,16 +57,16 @@ equiv-tile: $(EQUIV_TILE_NETLIST)
 equiv-tile-synth: $(TILE_VERIFY)/synth/dwh_tile.equiv.v
 	$(call equivalence,dwh_tile,$<,$(TILE_VERIFY)/equiv_synth,$(TILE_RTL),clk,$(VERIFY_LIBS),,$(TILE_SYNTH)/stages)
 
-# The top's synthesis stages name the tile without defining it, which leaves them
-# unreadable as hints, so the top is checked without.
+# Without the synthesis stages as hints, the search on the top's layout netlists
+# ended undecided in most runs, so the top takes them too.
 equiv-top: $(EQUIV_TOP_NETLIST)
 	@echo "equiv-top: the netlist of $(TOP_VERIFY_STAGE)"
 	$(call equivalence,dwh_top,$<,$(TOP_VERIFY)/equiv_$(TOP_VERIFY_STAGE),$(TOP_RTL),clk hclk,$(VERIFY_LIBS) \
-	  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib,dwh_tile,)
+	  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib,dwh_tile,$(TOP_SYNTH)/stages)
 
 equiv-top-synth: $(TOP_VERIFY)/synth/dwh_top.equiv.v
 	$(call equivalence,dwh_top,$<,$(TOP_VERIFY)/equiv_synth,$(TOP_RTL),clk hclk,$(VERIFY_LIBS) \
-	  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib,dwh_tile,)
+	  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib,dwh_tile,$(TOP_SYNTH)/stages)
 
 # Cell models for simulation
 # The kit ships RVT models only. The LVT and SLVT ones are the same functions,
