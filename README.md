@@ -20,8 +20,8 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 Figures come from commit a86a6ae (RTL of 686713e, frozen there), built from a
 clean build folder with the committed scripts on 8 threads, unless a row
 names another run. The design is not signed off: the tile passes its
-sign-off in full, and the top's open items are listed below and in
-`signoff/pending`.
+sign-off in full, and every check of the top passes, but in two runs rather
+than one (see Open below).
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -41,7 +41,7 @@ sign-off in full, and the top's open items are listed below and in
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
 | full scan | tile 4 chains of 1,005 flops; top 16 chains (15 clk chains of 4,566 to 4,567 flops, one hclk chain of 289); every chain flushed on the final netlists | floorplan check, `make scan-tile`, `make scan-top` |
 | about 320,000 cells, 40 SRAMs | 336,344 cells after layout (top 109,172, tile 18,931 x 12) | `make slvt` |
-| sign-off at both levels | tile SIGNOFF PASS; top not signed off: on a86a6ae every check but drc passes (SIGNOFF PARTIAL, 28 passed), and drc has not run on it | `signoff/excerpts/` |
+| sign-off at both levels | tile SIGNOFF PASS; top: on the layout of a86a6ae every check passes, in two runs (every check but drc, SIGNOFF PARTIAL with 28 passed; drc alone, no violation on the 626 windows that the deck reads); no single full run of the top has yet ended | `signoff/excerpts/` |
 
 The outline at the RTL freeze (commit 686713e) is a tile of 67.77 x 67.77 um
 and a top die of 677.16 x 451.44 um (305,697 um2), with a keep-out of
@@ -72,24 +72,24 @@ Closed:
 - the power ratios are measured, as estimates, from the bench's RTL activity
   annotated on the final netlists of both levels (`runs/` record 15);
 - the scan flush passes through every chain of both levels' final netlists,
-  the four-state reset check passes, and the tile's final netlist is proved
-  equal to its RTL;
+  the four-state reset check passes, and the final netlists of both levels
+  are proved equal to their RTL (the top's with the synthesis stages as
+  hints, 44 s; see `tools/`);
 - CI routes both levels, repairs the top and holds the results to
   `signoff/pending`.
 
 Open:
 
-- the top's sign-off on the layout of a86a6ae ran every check but drc and
-  ended SIGNOFF PARTIAL with 28 passed and none failed, slack, electrical,
-  routing, ir (0.72% on VDD, 0.85% on VSS, against 2%) and levels among them;
-  it is not a sign-off until drc has run on the same layout;
-- the run before it, on the layout of 084543c, failed electrical on 45 pins
-  of the scan enable tree, which commit a86a6ae repairs (`runs/` record 14);
-- drc has not run on the current layout: the deck reads 626 windows of the
-  top in about two hours, and a first try beside the other checks ran the
-  machine out of memory and was stopped. It is the next run, on its own. The row in
-  `signoff/pending` still gives the figures of the old layout of d3c0be3,
-  whose route had not closed;
+- the top has no single sign-off run with every check. On the layout of
+  a86a6ae, one run of every check but drc ended SIGNOFF PARTIAL with 28
+  passed and none failed, slack, electrical, routing, ir (0.72% on VDD,
+  0.85% on VSS, against 2%) and levels among them, and drc alone then judged
+  no violation (45 minutes on 11 cores; the deck reads 626 of the die's 3,128
+  windows and leaves 720,716 markers in 16 rules that stock blocks break
+  too unjudged). A full run of the top takes about four hours;
+- the run before them, on the layout of 084543c, failed electrical on 45
+  pins of the scan enable tree, which commit a86a6ae repairs (`runs/`
+  record 14);
 - eight mutants survive at the top and six in the tile. Those at the top
   change no port of the top or only a latency or order that the
   specification leaves open (reset release, fill_ready after a fill starts,
