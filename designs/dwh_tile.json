@@ -45,7 +45,9 @@
     "inc": [],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=formats",
+      "+test=hazards"
     ],
     "timescale": "1ns/1ps"
   },

@@ -279,7 +279,10 @@ The core acknowledges a request only when no phase that conflicts with it is
 running. It then samples the transfer registers and starts the phase in the
 same cycle. A conflicting command waits, with ``PENDING`` set, until the
 running phase has ended. The sequencer makes this check itself, so a command
-that reaches the core while the fabric's status still lags is also held.
+that reaches the core while the fabric's status still lags is also held. A
+fill that waits behind a running fill starts once that fill has written its
+last word, and its ``fill_ready`` rises at the fifth rising edge of ``clk``
+after the edge that transferred the earlier fill's last beat.
 
 ======== ==================== =================================================
 command  conflicts with       phase
@@ -319,13 +322,17 @@ Resets
 (the synchronizer asserts at once, then the stretched reset and the register
 in front of each unit). Until that edge the ports work as before, and a
 transfer accepted in that window is lost with the rest of the job. A core
-reset alone aborts the running phases, empties the
-tiles and banks, holds every stream port not ready and, once released, runs a
-clear of 256 cycles. Accumulator contents are lost, and the input words that a
-cut fill was writing are unknown, so the host fills again before the next
-compute. The fabric side sees
-``CORE_RESET`` and, if a command was pending or a phase was running, drops
-the request and sets ``ABORTED``. After the clear the core accepts only a
+reset alone aborts the running phases, empties the tiles and banks, holds
+every stream port not ready and, once released, runs a clear of 256 cycles.
+Accumulator contents are lost, and the input words that a cut fill was
+writing are unknown, so the host fills again before the next compute. The
+fabric side sees ``CORE_RESET`` and, if a command was pending or a phase was
+running, drops the request and sets ``ABORTED``. The core drops its
+``CORE_RESET`` level at the 279th rising edge of ``clk`` after ``rst_n``
+rises, and the level reaches the fabric through two ``hclk`` flops. If
+``hclk`` ran during the clear, every ``STATUS`` read whose address phase
+ends at or before the second rising edge of ``hclk`` after that ``clk`` edge
+still returns ``CORE_RESET`` set. After the clear the core accepts only a
 request that it has seen low, so a request left from before the reset never
 starts a phase. If ``hclk`` is stopped for the whole core reset and clear, the
 fabric never sees ``CORE_RESET``: the command stays ``PENDING``, is never

@@ -150,6 +150,7 @@ module dwh_tb;
     int count;
     int beats_total;
     int beats_done;
+    longint command_cycle;
   } fill_job_t;
 
   typedef struct {
@@ -172,6 +173,16 @@ module dwh_tb;
     int words_done;
     int beat;
   } drain_job_t;
+
+  // A fill written while another fill runs waits in the core and starts as
+  // soon as that one has written its last word. Its fill_ready rises at the
+  // fifth clk edge after the last beat of the fill ahead. The command must
+  // have reached the core well before then, hence the margin.
+  localparam int QUEUED_FILL_EDGES = 5;
+  localparam int QUEUED_FILL_MARGIN = 24;
+
+  longint       queued_fill_ready_cycle = 0;
+  int           queued_fill_starts = 0;
 
   fill_job_t    fill_jobs [$];
   compute_job_t compute_jobs [$];
@@ -266,6 +277,9 @@ module dwh_tb;
         fail("fill beat accepted while the compute phase ahead of it still takes links");
     fill_jobs[0].beats_done++;
     if (fill_jobs[0].beats_done == fill_jobs[0].beats_total) begin
+      if (fill_jobs.size() > 1 && fill_jobs[1].order == fill_jobs[0].order + 1 &&
+          clk_count - fill_jobs[1].command_cycle >= QUEUED_FILL_MARGIN)
+        queued_fill_ready_cycle = clk_count + QUEUED_FILL_EDGES;
       for (int i = 0; i < fill_jobs[0].count; i++) begin
         int address;
         address = (fill_jobs[0].base + i) % INPUT_WORDS;
@@ -465,6 +479,75 @@ module dwh_tb;
       if (rst_n && (link_ready === 1'bx || fill_ready === 1'bx || drain_valid === 1'bx))
         fail("unknown stream control output after reset");
     end
+  end
+
+  // Start of a waiting fill
+  always @(negedge clk) begin
+    if (queued_fill_ready_cycle != 0) begin
+      if (!rst_n) begin
+        queued_fill_ready_cycle = 0;
+      end else if (clk_count < queued_fill_ready_cycle) begin
+        if (fill_ready !== 1'b0)
+          fail($sformatf("fill_ready is %b %0d cycles after the last beat of the fill ahead of a waiting fill",
+                         fill_ready, QUEUED_FILL_EDGES - (queued_fill_ready_cycle - clk_count)));
+      end else begin
+        if (fill_ready !== 1'b1)
+          fail($sformatf("fill_ready is %b %0d cycles after the last beat of the fill ahead of a waiting fill",
+                         fill_ready, QUEUED_FILL_EDGES));
+        queued_fill_ready_cycle = 0;
+        queued_fill_starts++;
+      end
+    end
+  end
+
+  // End of the clear after a core reset
+  // The core drops its CORE_RESET level at the 279th clk edge after rst_n
+  // rises. The fabric takes that level through two hclk flops, so every
+  // STATUS read addressed up to the second hclk edge after it still shows
+  // CORE_RESET. An hclk edge at the same instant counts as the first. With
+  // hclk stopped through the clear the fabric never saw the reset, and
+  // nothing is checked.
+  localparam int CLEAR_END_EDGES = 279;
+
+  int      release_edges = -1;
+  int      hclk_edges_in_clear = 0;
+  int      hclk_edges_after_clear = 0;
+  realtime last_hclk_rise = -1.0;
+  bit      status_must_show_reset = 1'b0;
+  int      status_reads_at_limit = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges = 0;
+      hclk_edges_in_clear = 0;
+      hclk_edges_after_clear = 0;
+    end else if (release_edges >= 0 && release_edges < CLEAR_END_EDGES) begin
+      release_edges++;
+      if (release_edges == CLEAR_END_EDGES && last_hclk_rise == $realtime)
+        hclk_edges_after_clear = 1;
+    end
+  end
+
+  always @(posedge hclk) begin
+    bit status_read;
+    if (release_edges == CLEAR_END_EDGES && hclk_edges_after_clear < 3)
+      hclk_edges_after_clear++;
+    else if (rst_n && release_edges >= 0)
+      hclk_edges_in_clear++;
+    last_hclk_rise = $realtime;
+    status_read = ahb_hsel && ahb_htrans[1] && ahb_hready && !ahb_hwrite &&
+                  ahb_hsize == 3'd2 && ahb_haddr == REG_STATUS;
+    status_must_show_reset = status_read && ahb_hresetn && rst_n && release_edges >= 0 &&
+                             hclk_edges_in_clear >= 2 && hclk_edges_after_clear <= 2;
+    if (status_must_show_reset && hclk_edges_after_clear == 2)
+      status_reads_at_limit++;
+  end
+
+  always @(negedge hclk) begin
+    if (status_must_show_reset && ahb_hrdata[STATUS_CORE_RESET] !== 1'b1)
+      fail($sformatf("STATUS %h read %0d hclk edges after the clear that follows the core reset, before CORE_RESET may clear",
+                     ahb_hrdata, hclk_edges_after_clear));
+    status_must_show_reset = 1'b0;
   end
 
   // AHB-Lite master. Bus signals change on the falling edge of hclk; the bench
@@ -770,6 +853,7 @@ module dwh_tb;
           job.count = shadow_fill_count;
           job.beats_total = (3 * shadow_fill_count + 1) / 2;
           job.beats_done = 0;
+          job.command_cycle = clk_count;
           fill_jobs.push_back(job);
         end
       CMD_COMPUTE: begin
@@ -1354,6 +1438,8 @@ module dwh_tb;
   endtask
 
   // Core reset alone, when idle, in each phase and at each step of the handshake
+  int core_reset_cycles = 0;
+
   task automatic core_reset_cycle(bit expect_aborted, string where);
     bit [31:0] status;
     wait_status(STATUS_CORE_RESET, 1'b1, 40, {"CORE_RESET not seen during a core reset ", where});
@@ -1361,7 +1447,11 @@ module dwh_tb;
     read_status(status);
     if (status[STATUS_PENDING])
       fail({"PENDING set during a core reset ", where});
-    wait_cycles(12);
+
+    // The steps before this point end on the same hclk phase, so the hold
+    // is varied to move the end of the clear across the hclk cycle
+    wait_cycles(12 + core_reset_cycles % 4);
+    core_reset_cycles++;
     core_reset_release();
 
     // first hclk cycle after the release, with the core still clearing
@@ -1371,6 +1461,14 @@ module dwh_tb;
     reg_write(REG_CMD, CMD_DRAIN, 1'b1);
     reg_write(REG_DRAIN_COUNT, 5);
     reg_check(REG_DRAIN_COUNT, 5);
+
+    // STATUS on every hclk edge across the end of the clear
+    while (release_edges >= 0 && release_edges < CLEAR_END_EDGES - 12)
+      @(negedge clk);
+    ahb_ops.delete();
+    repeat (10)
+      ahb_ops.push_back(ahb_op(1'b0, REG_STATUS));
+    ahb_run();
 
     wait_status(STATUS_CORE_RESET, 1'b0, 400, {"CORE_RESET still set long after the core reset ", where});
     read_status(status);
@@ -1469,6 +1567,7 @@ module dwh_tb;
       expect_ports_idle = 1'b0;
     end
     note($sformatf("%0d of 4 commands written as the reset fell got OKAY", late_commands));
+    note($sformatf("%0d STATUS reads at the second hclk edge after the end of a clear", status_reads_at_limit));
 
     // A request left high from before a core reset. With hclk stopped the
     // fabric never sees CORE_RESET and cannot drop its request, so the core
@@ -1966,6 +2065,7 @@ module dwh_tb;
     link_t spare;
     bit [31:0] status;
     int cycles;
+    int queued_starts;
     power_on();
     value_mode = 1;
 
@@ -2004,15 +2104,22 @@ module dwh_tb;
     wait_compute_done();
     check_counters(cycles);
 
-    // two odd fills back to back; the second starts on a new beat
+    // Two odd fills back to back. The second starts on a new beat, and its
+    // command waits in the core while the first is held.
     words.delete();
     for (int i = 0; i < 3; i++)
       words.push_back(random_word());
     for (int i = 0; i < 5; i++)
       second.push_back(random_word());
+    fill_pause = 1'b1;
     start_fill(300, words);
     start_fill(2046, second);
+    wait_cycles(30);
+    queued_starts = queued_fill_starts;
+    fill_pause = 1'b0;
     wait_fill_done();
+    if (queued_fill_starts != queued_starts + 1)
+      fail("bench: the second odd fill did not wait behind the first");
     words.delete();
     for (int i = 0; i < 60; i++)
       words.push_back(random_word());
