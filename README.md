@@ -63,8 +63,9 @@ Closed:
 - the tile is laid out to GDS from committed scripts and passes the full
   sign-off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`);
 - the testbench's ten runs, coverage (99.8% of lines, 99.8% of branches) and
-  mutants (86.7% of all, 80% of control, against 85% and 70%) pass at both
-  levels;
+  mutants pass at both levels: 93.3% of all and 80% of control at the top,
+  100% and 80% in the tile, against 85% and 70% (sign-off's bench, coverage
+  and mutants on commit 2b59c5a);
 - the top is routed to GDS from committed scripts with no router violation,
   and a scripted repair stage on the routed database (`make eco-top`,
   `runs/` record 14) closes setup and hold in the flow's timing and mends the
@@ -90,14 +91,22 @@ Open:
 - the run before them, on the layout of 084543c, failed electrical on 45
   pins of the scan enable tree, which commit a86a6ae repairs (`runs/`
   record 14);
-- eight mutants survive at the top and six in the tile. Those at the top
-  change no port of the top or only a latency or order that the
-  specification leaves open (reset release, fill_ready after a fill starts,
-  the accumulator banks' grant order). `make bench-checks` has white-box
-  checks that catch five of them (clock gates open in reset, the reset
-  synchronizer, the transfer registers, idle multiplier operands, a tile's
-  busy status in reset), but the sign-off's mutant runs take no check that
-  reaches inside the design, so they still count as survivors there;
+- six mutants survive at the top and four in the tile, in the sign-off's
+  draw, and no port-level test is known that could catch them. Five change
+  only power: a clock gate's enable held open, or left shut in reset, for
+  registers that are cleared or written before they are read (top 22, 90,
+  92 and 105, tile 90). One changes the accumulator banks' grant order,
+  which the interface leaves free (top 19). Four change registers whose
+  values reach no port: the core's fill base loaded on a refused command and
+  reloaded before use (top 95), and in the tile the step column while idle
+  (93), the second multiplier stage's valid in reset (99) and the first
+  beat's register reloading every cycle (100). The tile's sign-off bench
+  runs the tile inside the top, where the row data never changes between a
+  tile's first and second beat, so mutant 100 would need a stand-alone tile
+  bench, which the sign-off does not run. `make bench-checks` adds
+  white-box checks of the clock gates in reset, the transfer registers, idle
+  multiplier operands and a tile's busy status in reset, but the sign-off's
+  mutant runs take no check that reaches inside the design;
 - the locked limits plan twice the requirements' cell estimate, which stays
   listed in `signoff/pending`.
 
