@@ -76,3 +76,22 @@ tile, new 100%         80%          100% / 100%     90 93 99 100
 The survivors that are left change only power, an order that the
 interface leaves free, or registers whose values reach no port; the README
 lists each. The sustained rate stays at 96.35% (6,377 cycles).
+
+Full sign-off of the top
+------------------------
+
+With the drc row removed, a full run of the sign-off command on the layout
+of a86a6ae, from a checkout of commit 4745f1b, passed every check in 204
+minutes on 8 cores:
+
+    PASS  drc          3 of 3 items passed, 3785 s
+    PASS  slack        42 of 42 items passed, 6874 s
+    PASS  ir           2 of 2 items passed, 10592 s
+    PASS  routing      6 of 6 items passed, 12233 s
+    SIGNOFF PASS dwh_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +9.6 ps at SS and hold +4.9 ps at FF, as in the run of record 14.
+The machine's memory in use peaked at about 40 GB of 47, during the timing
+and routing checks, with drc running inside the same run. The figures are
+in ``runs/signoff.csv``. That checkout has the bench from before the
+cycle-exact checks, so its mutant figures are the old ones (86.7% and 80%).

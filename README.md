@@ -19,9 +19,8 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 Figures come from commit a86a6ae (RTL of 686713e, frozen there), built from a
 clean build folder with the committed scripts on 8 threads, unless a row
-names another run. The design is not signed off: the tile passes its
-sign-off in full, and every check of the top passes, but in two runs rather
-than one (see Open below).
+names another run. Both levels pass the sign-off command in full
+(`SIGNOFF PASS`); the top's run took 204 minutes on 8 cores.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -41,7 +40,7 @@ than one (see Open below).
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
 | full scan | tile 4 chains of 1,005 flops; top 16 chains (15 clk chains of 4,566 to 4,567 flops, one hclk chain of 289); every chain flushed on the final netlists | floorplan check, `make scan-tile`, `make scan-top` |
 | about 320,000 cells, 40 SRAMs | 336,344 cells after layout (top 109,172, tile 18,931 x 12) | `make slvt` |
-| sign-off at both levels | tile SIGNOFF PASS; top: on the layout of a86a6ae every check passes, in two runs (every check but drc, SIGNOFF PARTIAL with 28 passed; drc alone, no violation on the 626 windows that the deck reads); no single full run of the top has yet ended | `signoff/excerpts/` |
+| sign-off at both levels | tile SIGNOFF PASS; top SIGNOFF PASS (29 passed, drc on the 626 windows that the deck reads), on the layout of a86a6ae | full runs recorded in `runs/signoff.csv`, `signoff/excerpts/` |
 
 The outline at the RTL freeze (commit 686713e) is a tile of 67.77 x 67.77 um
 and a top die of 677.16 x 451.44 um (305,697 um2), with a keep-out of
@@ -62,6 +61,12 @@ Closed:
   freeze); CI runs coverage from then on;
 - the tile is laid out to GDS from committed scripts and passes the full
   sign-off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`);
+- the top passes the full sign-off on the layout of a86a6ae (`SIGNOFF PASS`,
+  29 checks passed, from a checkout of commit 4745f1b, `runs/` record 16):
+  setup +9.6 ps at SS, hold +4.9 ps at FF in both modes, no slew or
+  capacitance violation, static drop 0.72% on VDD and 0.85% on VSS against
+  2%, and no drc violation in the 626 of 3,128 windows that the deck reads
+  (720,716 markers in 16 rules that stock blocks break too are not judged);
 - the testbench's ten runs, coverage (99.8% of lines, 99.8% of branches) and
   mutants pass at both levels: 93.3% of all and 80% of control at the top,
   100% and 80% in the tile, against 85% and 70% (sign-off's bench, coverage
@@ -81,16 +86,6 @@ Closed:
 
 Open:
 
-- the top has no single sign-off run with every check. On the layout of
-  a86a6ae, one run of every check but drc ended SIGNOFF PARTIAL with 28
-  passed and none failed, slack, electrical, routing, ir (0.72% on VDD,
-  0.85% on VSS, against 2%) and levels among them, and drc alone then judged
-  no violation (45 minutes on 11 cores; the deck reads 626 of the die's 3,128
-  windows and leaves 720,716 markers in 16 rules that stock blocks break
-  too unjudged). A full run of the top takes about four hours;
-- the run before them, on the layout of 084543c, failed electrical on 45
-  pins of the scan enable tree, which commit a86a6ae repairs (`runs/`
-  record 14);
 - six mutants survive at the top and four in the tile, in the sign-off's
   draw, and no port-level test is known that could catch them. Five change
   only power: a clock gate's enable held open, or left shut in reset, for
@@ -107,6 +102,11 @@ Open:
   white-box checks of the clock gates in reset, the transfer registers, idle
   multiplier operands and a tile's busy status in reset, but the sign-off's
   mutant runs take no check that reaches inside the design;
+- the sign-off's drc reads a sample of 626 of the top's 3,128 windows, so
+  four fifths of the die have no rule check yet (`--seed` draws others);
+- the power ratios were measured on the final netlists of 084543c, and not
+  again after the repair of a86a6ae, which added the scan enable tree's
+  buffers and hold margin;
 - the locked limits plan twice the requirements' cell estimate, which stays
   listed in `signoff/pending`.
 
