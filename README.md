@@ -60,7 +60,8 @@ Closed:
 - the RTL is frozen at commit 686713e (see the specification, section RTL
   freeze); CI runs coverage from then on;
 - the tile is laid out to GDS from committed scripts and passes the full
-  sign-off (`SIGNOFF PASS`, recorded in `runs/signoff.csv`);
+  sign-off (`SIGNOFF PASS`, 26 checks passed, from a checkout of commit
+  efddf6b with the current bench, recorded in `runs/signoff.csv`);
 - the top passes the full sign-off on the layout of a86a6ae (`SIGNOFF PASS`,
   29 checks passed, from a checkout of commit 4745f1b, `runs/` record 16):
   setup +9.6 ps at SS, hold +4.9 ps at FF in both modes, no slew or
