@@ -95,3 +95,13 @@ The machine's memory in use peaked at about 40 GB of 47, during the timing
 and routing checks, with drc running inside the same run. The figures are
 in ``runs/signoff.csv``. That checkout has the bench from before the
 cycle-exact checks, so its mutant figures are the old ones (86.7% and 80%).
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit c510130, with an empty HOME and a
+build folder of its own, passed in 26 minutes. It rebuilt both layouts to
+the same results (top setup +5.7 ps at SS, hold +8.2 ps at FF, no router
+violation), and the top's equivalence with hints proved in 30 s. The
+function checks gave 93.3% and 80% of mutants at the top and 100% and 80%
+in the tile.
