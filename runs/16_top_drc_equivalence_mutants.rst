@@ -105,3 +105,12 @@ the same results (top setup +5.7 ps at SS, hold +8.2 ps at FF, no router
 violation), and the top's equivalence with hints proved in 30 s. The
 function checks gave 93.3% and 80% of mutants at the top and 100% and 80%
 in the tile.
+
+Power ratios on the repaired layouts
+------------------------------------
+
+``make power`` on the final layouts of a86a6ae, with the bench of 8bde4f9,
+took 2.4 minutes on 8 threads and gave the same ratios as record 15 within
+0.1 mW: idle cells 6.02 of 497.69 mW (1.2%, limit 15%), six tiles 295.34 of
+557.93 mW (52.9%, limit 58%, an estimate on the SRAM's typical-only model).
+Every register, clock gate and SRAM pin was annotated.

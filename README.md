@@ -33,8 +33,8 @@ names another run. Both levels pass the sign-off command in full
 | tile utilization 70% | 70.5% | finished tile, floorplan check |
 | channels between tiles at most 12 um | 6 um | floorplan check |
 | static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top 0.72% (VDD), 0.85% (VSS) | tile sign-off; top sign-off of a86a6ae, ir |
-| idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels of 084543c, `runs/` record 15 |
-| six of twelve tiles at most 58% of full load | 52.9% (295.4 of 557.9 mW at TT), an estimate from RTL activity and the typical-only SRAM model | as above |
+| idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels of a86a6ae with the bench of 8bde4f9, `runs/` records 15 and 16 |
+| six of twelve tiles at most 58% of full load | 52.9% (295.3 of 557.9 mW at TT), an estimate from RTL activity and the typical-only SRAM model | as above |
 | at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | `make gating` on the final netlists |
 | sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | testbench `+test=workload`, sign-off bench check |
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
@@ -105,9 +105,6 @@ Open:
   mutant runs take no check that reaches inside the design;
 - the sign-off's drc reads a sample of 626 of the top's 3,128 windows, so
   four fifths of the die have no rule check yet (`--seed` draws others);
-- the power ratios were measured on the final netlists of 084543c, and not
-  again after the repair of a86a6ae, which added the scan enable tree's
-  buffers and hold margin;
 - the locked limits plan twice the requirements' cell estimate, which stays
   listed in `signoff/pending`.
 
