@@ -730,15 +730,28 @@ Partitions
 ``dwh_tile`` is hardened once and placed twelve times, with ``cfg_index`` tied
 to the placement's number at the top. Everything else is flat in ``dwh_top``.
 The first estimate was 24,000 cells per tile and 35,000 at the top, about
-320,000 in all with 40 SRAMs. Synthesis corrects it: with two CMAC units a tile
-maps to 15,600 cells (2,490 um2, close to the 2,500 um2 that the estimate
-implied, so the cells are simply larger on average) and the top to 57,300
-cells with 11,650 flops. One unit gave 12,800 cells a tile in a trial, so
-``CMAC_UNITS`` stays at 2, the value nearest the estimate. After layout the
-tile holds 18,931 cells and the routed top 109,124 (port stages, repair
-buffers on the long buses, hold cells and the taps of rows cut by macros),
-336,296 in all. Both levels
-are well inside what one sign-off run handles.
+320,000 in all with 40 SRAMs. The specification's cell limits (48,000 a tile,
+70,000 at the top) are ceilings at twice each level's estimate, set so that
+synthesis settings alone cannot trip them; they are not the planned size.
+
+The planned size is what synthesis and layout give. With two CMAC units a tile
+synthesizes to about 15,600 cells (2,490 um2, close to the 2,500 um2 that the
+estimate implied, so the cells are simply larger on average) and holds about
+18,900 after layout (18,931: scan flops, clock tree, port buffers and repair).
+One unit gave 12,800 cells a tile in a trial, so ``CMAC_UNITS`` stays at 2,
+the value nearest the estimate. The top synthesizes to about 72,000 cells
+(71,745 in the sign-off's count) and holds about 109,000 after layout
+(109,124), 336,296 in all with the twelve tiles.
+
+The top is twice its estimate because, beyond the sequencer, fill, drain
+and accumulation banks, it holds the logic that joins twelve tiles to the
+banks at 1.35 GHz: the crossbar selects of the gather and scatter
+paths, the port stages that register every tile's buses on both sides of the
+channel, the clock-gating enable registers of the gated banks, and the
+scatter relay register of each tile. Layout adds repair buffers on the long
+buses, hold cells and the taps of rows cut by macros. No function was cut and
+nothing was padded to reach either figure. Both levels are well inside what
+one sign-off run handles.
 
 Floorplan
 ---------

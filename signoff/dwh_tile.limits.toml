@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# Outline at RTL freeze: a square tile at 70% utilization, 67.77 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 4593.0

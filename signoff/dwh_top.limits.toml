@@ -77,3 +77,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sustained_pct"
 min = 90.0
+
+# Outline at RTL freeze: the 3:2 die of 677.16 x 451.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 305700.0

@@ -104,9 +104,7 @@ Open:
   multiplier operands and a tile's busy status in reset, but the sign-off's
   mutant runs take no check that reaches inside the design;
 - the sign-off's drc reads a sample of 626 of the top's 3,128 windows, so
-  four fifths of the die have no rule check yet (`--seed` draws others);
-- the locked limits plan twice the requirements' cell estimate, which stays
-  listed in `signoff/pending`.
+  four fifths of the die have no rule check yet (`--seed` draws others).
 
 ## Building and testing
 
