@@ -1,6 +1,9 @@
 # Sign-off: every level rebuilt to GDS and judged by the sign-off command,
 # tile first, then our own checks on the final databases. Outside CI.
 SIGNOFF_DIR := $(BUILD)/signoff
+# Cores for each sign-off run, pinned so that runs repeat and fit in memory
+# (the top's full run peaks near 40 GB at 8).
+SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
@@ -8,12 +11,12 @@ signoff: signoff-checks
 
 signoff-tile:
 	$(MAKE) gds-tile abstract-tile
-	signoff run signoff/dwh_tile.toml --out $(SIGNOFF_DIR)/dwh_tile
+	signoff run signoff/dwh_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/dwh_tile
 
 # The top's levels check reads the tile's report from the folder above.
 signoff-top: signoff-tile
 	$(MAKE) gds-top
-	signoff run signoff/dwh_top.toml --out $(SIGNOFF_DIR)/dwh_top
+	signoff run signoff/dwh_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/dwh_top
 
 # Every check runs, and make fails at the end if any of them failed.
 signoff-checks: signoff-top
