@@ -5,7 +5,7 @@
 include tools/metrics.mk
 
 METRICS := $(BUILD)/metrics
-.PHONY: slvt gating power flat-timing metrics-views
+.PHONY: slvt gating slvt-tile gating-tile power flat-timing metrics-views
 
 # Inputs
 TILE_LAYOUT ?= $(firstword $(wildcard $(TILE_DIR)/final.def $(TILE_DIR)/6_route.def $(TILE_DIR)/5_cts.def $(TILE_DIR)/4_place.def))
@@ -57,6 +57,17 @@ gating: $(METRICS_TILE_NETLIST) $(METRICS_TOP_NETLIST)
 	python3 scripts/gated_flops.py --netlist $^ --top dwh_top --liberty $(METRICS_LIBS) \
 	  --min-pct 90 --report $(METRICS)/gating.txt
 
+# The tile alone, for its sign-off, which runs before the top exists
+slvt-tile: $(METRICS_TILE_NETLIST)
+	@mkdir -p $(METRICS)
+	python3 scripts/slvt_share.py --netlist $^ --top dwh_tile --liberty $(METRICS_LIBS) \
+	  --max-pct $(SLVT_MAX_PCT) --report $(METRICS)/slvt_tile.txt
+
+gating-tile: $(METRICS_TILE_NETLIST)
+	@mkdir -p $(METRICS)
+	python3 scripts/gated_flops.py --netlist $^ --top dwh_tile --liberty $(METRICS_LIBS) \
+	  --min-pct 90 --report $(METRICS)/gating_tile.txt
+
 # Flat timing
 # One session a corner and mode, as the sign-off times them. Use make -k to see
 # all four when one fails. On the final layouts the levels take the sign-off's
@@ -65,14 +76,25 @@ gating: $(METRICS_TILE_NETLIST) $(METRICS_TOP_NETLIST)
 # coupling capacitance and read the top's long legs 20 to 30 ps slower than the
 # sign-off's (runs/ record 14); it serves the earlier stages (views).
 FLAT_PARASITICS ?= signoff
-FLAT_SIGNOFF_DIR := $(BUILD)/signoff
+FLAT_SIGNOFF_DIR := $(METRICS)/parasitics
 FLAT_SPEF_INPUTS := $(if $(filter signoff,$(FLAT_PARASITICS)), \
-  $(foreach level,dwh_tile dwh_top,$(foreach corner,SS FF,$(FLAT_SIGNOFF_DIR)/$(level)/parasitics/$(corner).spef)), \
+  $(foreach level,dwh_tile dwh_top,$(foreach corner,SS FF,$(FLAT_SIGNOFF_DIR)/$(level)/$(corner).spef)), \
   $(METRICS)/views/dwh_tile.spef $(METRICS)/views/dwh_top.spef)
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
 
-$(FLAT_SIGNOFF_DIR)/%.spef:
-	@echo "flat timing: $@ is missing: run the sign-off of both levels first, or set FLAT_PARASITICS=views" >&2; exit 1
+# The sign-off's parasitics, copied out of its folders, which the copies of
+# the project for planted faults leave out. The top's come from a run of the
+# parasitics check alone, ahead of its full sign-off (flow/signoff.mk).
+SIGNOFF_PARASITICS_dwh_tile ?= $(BUILD)/signoff/dwh_tile/parasitics
+SIGNOFF_PARASITICS_dwh_top  ?= $(BUILD)/signoff/dwh_top_parasitics/parasitics
+
+.SECONDEXPANSION:
+$(FLAT_SIGNOFF_DIR)/%.spef: $$(SIGNOFF_PARASITICS_$$(*D))/$$(*F).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/signoff/%.spef:
+	@echo "flat timing: $@ is missing: run the sign-off's parasitics check of that level first" >&2; exit 1
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(METRICS)/flat/$(run).done)
 	@cat $(foreach run,$(FLAT_RUNS),$(METRICS)/flat/$(run).txt)
@@ -90,8 +112,8 @@ $(METRICS)/flat/%.done: export FLAT_REPORT = $(METRICS)/flat/$*
 $(METRICS)/flat/%.done: export FLAT_TILE_NETLIST := $(METRICS)/views/dwh_tile.v
 $(METRICS)/flat/%.done: export FLAT_TOP_NETLIST := $(METRICS)/views/dwh_top.v
 ifeq ($(FLAT_PARASITICS),signoff)
-$(METRICS)/flat/%.done: export FLAT_TILE_SPEF = $(FLAT_SIGNOFF_DIR)/dwh_tile/parasitics/$(word 1,$(subst _, ,$*)).spef
-$(METRICS)/flat/%.done: export FLAT_TOP_SPEF = $(FLAT_SIGNOFF_DIR)/dwh_top/parasitics/$(word 1,$(subst _, ,$*)).spef
+$(METRICS)/flat/%.done: export FLAT_TILE_SPEF = $(FLAT_SIGNOFF_DIR)/dwh_tile/$(word 1,$(subst _, ,$*)).spef
+$(METRICS)/flat/%.done: export FLAT_TOP_SPEF = $(FLAT_SIGNOFF_DIR)/dwh_top/$(word 1,$(subst _, ,$*)).spef
 else
 $(METRICS)/flat/%.done: export FLAT_TILE_SPEF := $(METRICS)/views/dwh_tile.spef
 $(METRICS)/flat/%.done: export FLAT_TOP_SPEF := $(METRICS)/views/dwh_top.spef

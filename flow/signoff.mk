@@ -9,13 +9,20 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: signoff-checks
 
+# The planted faults of each level (signoff/*.faults.toml) run our own checks
+# on copies of what is built here before each run.
 signoff-tile:
 	$(MAKE) gds-tile abstract-tile
+	$(MAKE) $(METRICS)/views/dwh_tile.v $(SCAN_TILE_NETLIST)
 	signoff run signoff/dwh_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/dwh_tile
 
-# The top's levels check reads the tile's report from the folder above.
+# The top's levels check reads the tile's report from the folder above. The
+# parasitics check runs alone first, so that flat timing and its planted
+# fault have the sign-off's extraction of both levels before the full run.
 signoff-top: signoff-tile
 	$(MAKE) gds-top
+	signoff run signoff/dwh_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_DIR)/dwh_top_parasitics
+	$(MAKE) power $(foreach level,dwh_tile dwh_top,$(foreach corner,SS FF,$(METRICS)/parasitics/$(level)/$(corner).spef))
 	signoff run signoff/dwh_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/dwh_top
 
 # Every check runs, and make fails at the end if any of them failed.

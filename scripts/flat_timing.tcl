@@ -1,6 +1,8 @@
 # Flat timing of dwh_top with every tile's own netlist and parasitics
 
+# The message goes to the log too, since the flow keeps only the log.
 proc fail {message} {
+  puts "flat_timing: $message"
   puts stderr "flat_timing: $message"
   exit 1
 }
