@@ -1,4 +1,4 @@
-include = "signoff/dwh_tile.limits.toml"
+include = ["signoff/dwh_tile.limits.toml", "signoff/dwh_tile.faults.toml"]
 design = "designs/dwh_tile.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/dwh_top.limits.toml", "signoff/dwh_top.bumps.toml"]
+include = ["signoff/dwh_top.limits.toml", "signoff/dwh_top.bumps.toml", "signoff/dwh_top.faults.toml"]
 design = "design.json"
 
 # The top takes about three times the tile's time at sign-off
