@@ -21,33 +21,22 @@
     "sync": true
   },
   "bench": {
-    "top": "dwh_tb",
+    "top": "dwh_tile_tb",
     "files": [
-      "rtl/dwh_sync.sv",
-      "rtl/dwh_reset_sync.sv",
-      "rtl/dwh_sram_256x128.sv",
-      "rtl/dwh_bank_arbiter.sv",
-      "rtl/dwh_in_bank.sv",
-      "rtl/dwh_acc_bank.sv",
-      "rtl/dwh_gather_xbar.sv",
-      "rtl/dwh_scatter_xbar.sv",
-      "rtl/dwh_port_stage.sv",
-      "rtl/dwh_fill.sv",
-      "rtl/dwh_drain.sv",
-      "rtl/dwh_ahb_regs.sv",
-      "rtl/dwh_cdc.sv",
-      "rtl/dwh_seq.sv",
-      "rtl/dwh_link_bcast.sv",
-      "rtl/dwh_top.sv",
-      "tb/dwh_tb_pkg.sv",
-      "tb/dwh_tb.sv"
+      "tb/tile/dwh_tile_tb_pkg.sv",
+      "tb/tile/dwh_tile_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
+      "+test=uses",
+      "+test=beats",
+      "+test=grants",
+      "+test=reset",
+      "+test=config",
       "+test=formats",
-      "+test=hazards"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
