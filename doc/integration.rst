@@ -9,27 +9,58 @@ what it hands over.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``. Nothing of it is committed.
+``make handoff`` builds every view from the final layouts and the last full
+sign-off runs into ``build/handoff``, and checks them against the layout.
+Nothing of it is committed.
 
 ================================ ==============================================
-view                             contents
+view                             contents and how it is made
 ================================ ==============================================
-``dwh_top.gds``                  layout, merged with the kit's cells, the
-                                 tile's GDS and the SRAM abstracts
-``dwh_top.lef``                  abstract: outline, pins, obstructions up to M7
-                                 and the M8/M9 supply straps
-``dwh_top_SS.lib``, ``_TT``,     timing views, one corner each, written in a
-``_FF``                          session of its own
-``dwh_top.v``, ``dwh_tile.v``    final netlists with scan
-``dwh_top_SS.spef``, ``_FF``     extracted parasitics of the top; the tile's
-                                 are ``dwh_tile_SS.spef`` and ``_FF``
-``dwh_top.func.sdc``,            constraints by mode, in ps, as the sign-off
-``dwh_top.shift.sdc``            reads them
+``dwh_top.gds``                  the layout flow's GDS, merged with the kit's
+                                 cells and the tile's GDS; the SRAMs are empty
+                                 abstracts, since the kit has no layout for
+                                 them
+``dwh_top.lef``                  abstract written from the database: outline,
+                                 pins, obstructions on M1 to M7 outside the
+                                 keep-out, and the M8/M9 straps as VDD and VSS
+                                 pins
+``dwh_top.v``, ``dwh_tile.v``    final netlists with scan, without fill, tap
+                                 and decap cells
+``dwh_top_SS.spef``, ``_FF``,    the sign-off's extraction of each level at
+``dwh_tile_SS.spef``, ``_FF``    each corner
+``dwh_top_SS.lib``, ``_TT``,     timing views with the clock tree's latency,
+``_FF``                          one session a corner, from the sign-off's
+                                 parasitics and an SDC without the driving
+                                 cells
+``dwh_top.func.sdc``,            constraints by mode, in ps and fF, with the
+``dwh_top.shift.sdc``            port references resolved, so that each file
+                                 reads nothing outside itself
+``power/``                       activity (SAIF), window and power report of
+                                 the idle, half and full-load runs, and the
+                                 ratios
 ================================ ==============================================
 
-Every figure that includes the SRAMs rests on the kit's typical-only abstract
-model of the macro and is an estimate.
+The views were checked once on the layouts of commit a86a6ae (``runs/``
+record 20). The SDC of each mode reads on the final netlist with no warning
+and gives the same clocks, endpoints and unconstrained endpoints as the
+project's own SDC (func 51,138 endpoints, 152 unconstrained). The LEF and
+the netlist read back agree with the database in outline, pins, directions
+and shapes (712 signal pins). Every master that the layout places has
+layout in the GDS, except the SRAMs.
+
+No port's worst path in the Liberty views passes through an SRAM, so no arc
+of the views rests directly on the SRAM's typical-only model. Timing inside
+the block still does, and every figure that includes the SRAMs is an
+estimate.
+
+The Liberty views do not match flat timing within the 10 ps the check
+allows. Inputs agree within 10.3 ps. Outputs read 8 to 56 ps worse in the
+view (the largest on ``scan_out`` at SS), which is pessimistic. The two
+reset inputs read far better in the view: ``rst_n`` by 471.8 ps at SS and
+``ahb_hresetn`` by about 307 ps, because their bounds are
+``set_max_delay -ignore_clock_latency`` and the view's arcs already hold the
+clock tree's latency. Time ``rst_n`` and ``ahb_hresetn`` on the netlist and
+SPEF, never on the Liberty view. The shift mode has no Liberty view.
 
 Outline and keep-out
 --------------------
@@ -43,16 +74,19 @@ itself.
 Signals route on M1 to M7. M8 and M9 carry the supply mesh. Pins sit on the
 edges by interface:
 
-========================================= ======= =========================
-ports                                     edge    layers
-========================================= ======= =========================
-``link_*``, ``fill_*``, ``clk``,          west    M4, M6
+========================================= ======= ======= =====
+ports                                     edge    layer   pins
+========================================= ======= ======= =====
+``link_*``, ``fill_*``, ``clk``,          west    M4      455
 ``rst_n``, ``scan_en``
-``drain_*``                               east    M4, M6, below the keep-out
-``ahb_*``, ``hclk``, ``ahb_hresetn``,     south   M5, M7, east of the south
-``scan_in[15]``, ``scan_out[15]``                 tile row
-``scan_in[14:0]``, ``scan_out[14:0]``     north   M5, M7
-========================================= ======= =========================
+``drain_*``                               east    M4      130
+``ahb_*``, ``hclk``, ``ahb_hresetn``,     south   M5      97
+``scan_in[15]``, ``scan_out[15]``
+``scan_in[14:0]``, ``scan_out[14:0]``     north   M5      30
+========================================= ======= ======= =====
+
+The drain pins sit below the keep-out, and the south pins east of the south
+tile row.
 
 Power
 -----
@@ -62,7 +96,28 @@ through its M9 straps. Each rail has a bump every 40 um in x and y, the VSS
 array offset by (25, 20) um from the VDD array. The IR-drop limit of 3% is
 shared as 1% inside a tile and 2% at the top, with 2 mW counted for each
 SRAM. The sign-off's drop figures take the bump positions as the feed
-points, so a different bump map needs a new run.
+points, so a different bump map needs a new run. On the layouts of a86a6ae
+the drop was 0.217% inside a tile and 0.72% (VDD) and 0.85% (VSS) at the
+top.
+
+The power figures are at TT, from the testbench's RTL activity renamed onto
+the final netlists of both levels with their extracted parasitics. The
+activity is in ``power/`` with the window of each run:
+
+========= ================ ============ ======== ======== ========
+workload  window (ns)      tiles active cells    SRAMs    total
+                                        (mW)     (mW)     (mW)
+========= ================ ============ ======== ======== ========
+idle      250.9 to 3250.9  none         6.02     5.16     11.18
+half      1453.6 to        six          262.54   32.80    295.34
+          10660.9
+full load 1453.6 to 6185.9 twelve       497.69   60.24    557.93
+========= ================ ============ ======== ======== ========
+
+Idle draws 1.2% of the full load's standard-cell power and six tiles 52.9%
+of its total. Every figure is an estimate: glitches are left out, since the
+activity has no cell delays, and the SRAMs' power comes from the kit's
+abstract model of the macro, with 5.16 mW of leakage in all.
 
 Clocks and resets
 -----------------
@@ -76,8 +131,18 @@ at 100 MHz.
 effect at the third rising edge of ``clk`` after it falls, and after its
 release the block clears every accumulator word (256 cycles) before it takes
 a command. ``ahb_hresetn`` is synchronous to ``hclk`` and is timed like the
-other AHB inputs, so the fabric must release it on an ``hclk`` edge. Either
-reset may be applied alone. The interface specification gives the outcome.
+other AHB inputs, so the fabric must release it on an ``hclk`` edge.
+
+Either reset may be applied alone. ``rst_n`` alone aborts the running
+phases, empties the tiles and banks, holds every stream port not ready and,
+once released, runs the clear. Accumulator contents are lost, so the host
+fills again before the next compute, while the AHB registers keep their
+values and serve accesses; a pending or running command is dropped and
+``STATUS.ABORTED`` set. ``ahb_hresetn`` alone returns every register to its
+reset value and lets a phase already running complete. For a few ``hclk``
+cycles after it rises, ``STATUS`` reads ``CORE_RESET`` set and a ``CMD``
+write gets an ERROR response. The interface specification, section Resets,
+gives the exact cycles.
 
 Port timing
 -----------
@@ -109,3 +174,21 @@ chains use SDFH flops, which have only an inverting output, so a chain
 inverts at every stage: a pattern comes out complemented after an odd number
 of flops. ``scan_en`` opens every clock gate and holds every SRAM's chip
 enable off. The SRAMs have no test access of their own.
+
+To shift, hold ``scan_en`` high and run both clocks at up to 100 MHz.
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``. The chains are
+4,566 or 4,567 flops long (chain 15 holds 289), so a full load takes 4,567
+``clk`` cycles. Every chain was flushed in simulation on the final netlists
+of both levels.
+
+What was not checked
+--------------------
+
+The sign-off's rule check reads a sample of windows of 10 um on the top, a
+fifth of the die a draw, and the SRAMs are black boxes there. The share of
+the die that the draws read together is given in the README. The SRAMs have
+a typical-only timing and power model, so every figure that includes them
+is an estimate. The Liberty views do not match flat timing on the reset
+inputs and read pessimistic on outputs, as above. The GDS holds no SRAM
+layout.
+
