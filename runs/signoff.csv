@@ -1,8 +1,8 @@
 name,figure,value
-dwh_tile,bench_compute_end_ns,6185.9
-dwh_tile,bench_compute_start_ns,1453.6
-dwh_tile,bench_cycles,6377
-dwh_tile,bench_sustained_pct,96.35
+dwh_tile,bench_compute_end_ns,6057.1
+dwh_tile,bench_compute_start_ns,1338.1
+dwh_tile,bench_cycles,6364
+dwh_tile,bench_sustained_pct,99.56
 dwh_tile,cell_area_um2,3100.38
 dwh_tile,core_area_um2,4429.55
 dwh_tile,die_area_um2,4592.77
@@ -10,7 +10,7 @@ dwh_tile,excepted_endpoints,0
 dwh_tile,exceptions,1
 dwh_tile,hold_slack_ns,0.00899
 dwh_tile,period_ns,0.7407
-dwh_tile,power_mw,6.87096
+dwh_tile,power_mw,6.89027
 dwh_tile,setup_slack_ns,0.018017
 dwh_tile,synth_cells,15571
 dwh_tile,timed_endpoints,16458
