@@ -17,30 +17,33 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Figures come from commit a86a6ae (RTL of 686713e, frozen there), built from a
-clean build folder with the committed scripts on 8 threads, unless a row
-names another run. Both levels pass the sign-off command in full
-(`SIGNOFF PASS`); the top's run took 204 minutes on 8 cores.
+Figures come from one `make signoff` from a clean clone of commit f39a0d1
+(RTL of 686713e, frozen there), with an empty build folder, on 8 threads
+(`runs/` record 17). It rebuilt both levels to GDS, with layouts identical
+to those of a86a6ae, and gave `SIGNOFF PASS` at both levels with every
+script of ours passing, in 269 minutes. Rows that name another run come
+from it.
 
 | target (specification) | measured | run |
 |---|---|---|
 | core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | tile sign-off, SIGNOFF PASS |
-| core clock at SS, top | setup +9.6 ps at SS, hold +4.9 ps at FF, in both modes, extracted | top sign-off of a86a6ae, slack passes; flow's final report +5.7 / +8.2 ps |
-| core clock, flat across both levels | setup +8.1 ps at SS, hold +1.9 ps at FF, both modes met | `make flat-timing` on the sign-off's parasitics of both levels, `runs/` record 14 |
+| core clock at SS, top | setup +9.6 ps at SS, hold +4.9 ps at FF, in both modes, extracted | top sign-off, slack; flow's final report +5.7 / +8.2 ps |
+| core clock, flat across both levels | setup +8.1 ps at SS, hold +1.9 ps at FF, both modes met | `make flat-timing` on the sign-off's parasitics of both levels |
 | fabric clock 400 MHz, asynchronous | crossings bounded by `set_max_delay` with reasons; the crossings check passes | top sign-off, crossings |
 | uncertainty 22 ps setup, 8 ps hold; port budgets | in the SDC of both levels and modes; sdc, constrained and exceptions pass | tile sign-off; early sign-off of the top in CI |
 | SLVT at most 35% of cells | tile 8.7%, top 13.2%, chip 10.1% | `make slvt` on the final netlists |
 | tile utilization 70% | 70.5% | finished tile, floorplan check |
 | channels between tiles at most 12 um | 6 um | floorplan check |
-| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top 0.72% (VDD), 0.85% (VSS) | tile sign-off; top sign-off of a86a6ae, ir |
-| idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels of a86a6ae with the bench of 8bde4f9, `runs/` records 15 and 16 |
+| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top 0.72% (VDD), 0.85% (VSS) | tile and top sign-off, ir |
+| idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels |
 | six of twelve tiles at most 58% of full load | 52.9% (295.3 of 557.9 mW at TT), an estimate from RTL activity and the typical-only SRAM model | as above |
 | at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | `make gating` on the final netlists |
-| sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | testbench `+test=workload`, sign-off bench check |
+| sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | top testbench `+test=workload`, sign-off bench check |
 | gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
 | full scan | tile 4 chains of 1,005 flops; top 16 chains (15 clk chains of 4,566 to 4,567 flops, one hclk chain of 289); every chain flushed on the final netlists | floorplan check, `make scan-tile`, `make scan-top` |
 | about 320,000 cells, 40 SRAMs | 336,344 cells after layout (top 109,172, tile 18,931 x 12) | `make slvt` |
-| sign-off at both levels | tile SIGNOFF PASS; top SIGNOFF PASS (29 passed, drc on the 626 windows that the deck reads), on the layout of a86a6ae | full runs recorded in `runs/signoff.csv`, `signoff/excerpts/` |
+| sign-off at both levels | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed, drc on the 626 windows that the deck reads) | this run; the tile again with its own bench and planted faults from 47006cc (28 passed, `runs/` record 19) |
+| outline at RTL freeze | tile 4,592.8 um2 (goal 4,593), top 305,697 um2 (goal 305,700) | sign-off goals |
 
 The outline at the RTL freeze (commit 686713e) is a tile of 67.77 x 67.77 um
 and a top die of 677.16 x 451.44 um (305,697 um2), with a keep-out of
@@ -59,19 +62,26 @@ Closed:
 
 - the RTL is frozen at commit 686713e (see the specification, section RTL
   freeze); CI runs coverage from then on;
-- the tile is laid out to GDS from committed scripts and passes the full
-  sign-off (`SIGNOFF PASS`, 26 checks passed, from a checkout of commit
-  efddf6b with the current bench, recorded in `runs/signoff.csv`);
-- the top passes the full sign-off on the layout of a86a6ae (`SIGNOFF PASS`,
-  29 checks passed, from a checkout of commit 4745f1b, `runs/` record 16):
-  setup +9.6 ps at SS, hold +4.9 ps at FF in both modes, no slew or
+- one `make signoff` from a clean clone of f39a0d1 rebuilds both levels and
+  gives `SIGNOFF PASS` at both (tile 28, top 30 checks passed, `runs/`
+  record 17), with the outline goals of the specification's limits, setup
+  +9.6 ps at SS and hold +4.9 ps at FF in both modes at the top, no slew or
   capacitance violation, static drop 0.72% on VDD and 0.85% on VSS against
-  2%, and no drc violation in the 626 of 3,128 windows that the deck reads
-  (720,716 markers in 16 rules that stock blocks break too are not judged);
-- the testbench's ten runs, coverage (99.8% of lines, 99.8% of branches) and
-  mutants pass at both levels: 93.3% of all and 80% of control at the top,
-  100% and 80% in the tile, against 85% and 70% (sign-off's bench, coverage
-  and mutants on commit 2b59c5a);
+  2%, and no drc violation in the 626 of 3,128 windows that the deck reads;
+  every script of ours passes in the same run (scan flush, reset check,
+  flat timing, SLVT share, gating, floorplan and scan targets, power ratios);
+- the tile has a bench on its own ports and passes its full sign-off with
+  it and with the planted faults (28 passed, from 47006cc, `runs/` record
+  19): 100% of lines and branches, 30 of 30 mutants of all and 17 of 20 of
+  control; the top's bench (ten runs, 99.8% of lines and branches, 93.3% of
+  all and 80% of control) judges the top;
+- each of our own checks has a planted fault that the sign-off's faults
+  check catches, at the tile (reset check, scan flush, SLVT, gating) and at
+  the top (floorplan, flat timing, power ratios), run alone (`runs/` record
+  21);
+- `make handoff` builds the top's views into `build/handoff` and checks the
+  SDC, the LEF against the netlist and the GDS (`runs/` record 20,
+  `doc/integration.rst`);
 - the top is routed to GDS from committed scripts with no router violation,
   and a scripted repair stage on the routed database (`make eco-top`,
   `runs/` record 14) closes setup and hold in the flow's timing and mends the
@@ -87,24 +97,35 @@ Closed:
 
 Open:
 
-- six mutants survive at the top and four in the tile, in the sign-off's
+- the top's Liberty views differ from flat timing by more than the 10 ps
+  that `make handoff` allows: the reset inputs read up to 471.8 ps
+  optimistic, since their `set_max_delay -ignore_clock_latency` bounds
+  can't drop the latency that the views' arcs hold, and outputs up to 56 ps
+  pessimistic (`signoff/pending` row handoff-timing, `runs/` record 20), so
+  `make handoff` ends with that check failed;
+- the planted faults and the tile's own bench landed after f39a0d1, so no
+  full `make signoff` has yet run with them; the release run is still to
+  come;
+- six mutants survive at the top and three in the tile, in the sign-off's
   draw, and no port-level test is known that could catch them. Five change
   only power: a clock gate's enable held open, or left shut in reset, for
   registers that are cleared or written before they are read (top 22, 90,
   92 and 105, tile 90). One changes the accumulator banks' grant order,
-  which the interface leaves free (top 19). Four change registers whose
-  values reach no port: the core's fill base loaded on a refused command and
-  reloaded before use (top 95), and in the tile the step column while idle
-  (93), the second multiplier stage's valid in reset (99) and the first
-  beat's register reloading every cycle (100). The tile's sign-off bench
-  runs the tile inside the top, where the row data never changes between a
-  tile's first and second beat, so mutant 100 would need a stand-alone tile
-  bench, which the sign-off does not run. `make bench-checks` adds
-  white-box checks of the clock gates in reset, the transfer registers, idle
-  multiplier operands and a tile's busy status in reset, but the sign-off's
-  mutant runs take no check that reaches inside the design;
-- the sign-off's drc reads a sample of 626 of the top's 3,128 windows, so
-  four fifths of the die have no rule check yet (`--seed` draws others).
+  which the interface leaves free (top 19). Three change registers whose
+  values reach no port, or only a value that the specification leaves open:
+  the core's fill base loaded on a refused command and reloaded before use
+  (top 95), and in the tile the step column while idle, seen only on
+  `scatter_data` outside a beat (93), and the second multiplier stage's
+  valid in reset, cleared again before any field reads it (99). `make
+  bench-checks` adds white-box checks of the clock gates in reset, the
+  transfer registers, idle multiplier operands and a tile's busy status in
+  reset, but the sign-off's mutant runs take no check that reaches inside
+  the design;
+- the reset check looks only at outputs: with a tile register such as
+  `gather_on_shadow` left out of reset, an unknown that stays inside the
+  tile passes it (`runs/` record 21);
+- the sign-off's drc reads a sample of 626 of the top's 3,128 windows a
+  draw; more draws are in `runs/` record 18.
 
 ## Building and testing
 
