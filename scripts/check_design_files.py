@@ -30,9 +30,16 @@ def main():
         print(f"FAIL {arguments.top}: files differ from {arguments.files}: "
               f"missing {sorted(set(rtl) - set(top['files']))}, extra {sorted(set(top['files']) - set(rtl))}")
         failed += 1
+    # A tile bench inside the top brings the rest of the RTL; one on the
+    # tile's own ports brings none, and the tile's files are then a part of it.
     bench_rtl = [name for name in tile["bench"]["files"] if name.startswith("rtl/")]
-    if sorted(tile["files"] + bench_rtl) != sorted(rtl):
-        print(f"FAIL {arguments.tile}: tile files and bench RTL do not make up {arguments.files}")
+    if bench_rtl or "instance" in tile["bench"]:
+        if sorted(tile["files"] + bench_rtl) != sorted(rtl):
+            print(f"FAIL {arguments.tile}: tile files and bench RTL do not make up {arguments.files}")
+            failed += 1
+    elif not tile["files"] or not set(tile["files"]) <= set(rtl) or len(set(tile["files"])) != len(tile["files"]):
+        print(f"FAIL {arguments.tile}: tile files are not distinct files of {arguments.files}: "
+              f"extra {sorted(set(tile['files']) - set(rtl))}")
         failed += 1
     if not failed:
         print(f"PASS design files: {len(rtl)} RTL files in both descriptions")
