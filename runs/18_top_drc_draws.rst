@@ -12,3 +12,33 @@ with the top's sign-off the machine ran out of memory. The kernel ended both
 draws (exit 137, after 36 and 128 minutes), as they had been set to go
 first, and the sign-off went on. Draws now run only with no sign-off of the
 top beside them.
+
+Draws alone
+-----------
+
+Seed 101 ran again with 7 cores beside CI, in 57 minutes, and found no
+violation::
+
+    PASS  drc          3 of 3 items passed, 3397 s
+            note: the deck ran on 626 of the die's 3128 windows; --seed draws others
+            note: 723927 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The windows that the draws read together are counted by
+``scripts/drc_windows.py``. A window's GDS carries no coordinates, and a
+sparse one (a channel beside the SRAMs) can't be placed on the grid from its
+shapes, so each window is named by its content: the shape count and extent
+of every layer. A draw whose windows are not all distinct fails the script,
+as does a folder with no window or no drc figures (seen once on a folder
+holding one window twice).
+
+==================== ======= ============ ========== =============
+draw                 windows not read     violations stock markers
+                             before
+==================== ======= ============ ========== =============
+default (record 17)  626     626          0          720,716
+seed 101             626     272          0          723,927
+together             898 of 3,128 (28.7%)
+==================== ======= ============ ========== =============
+
+The draws overlap far more than independent fifths would (354 windows in
+common, against about 125), so each further draw adds less than a fifth.

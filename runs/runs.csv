@@ -36,6 +36,7 @@ routed repair,dwh_top,084543c,final,6.5,0,3.2,,0,109124,16700,305697,14_routed_r
 clean make signoff,dwh_tile,f39a0d1,signoff,18.0,0,9.0,,0,18931,3100,4593,17_clean_signoff.rst
 clean make signoff,dwh_top,f39a0d1,signoff,9.6,0,4.9,,0,109124,16703,305697,17_clean_signoff.rst
 drc draw seeds 101 and 102 (ended out of memory),dwh_top,f39a0d1,drc,,,,,,,,305697,18_top_drc_draws.rst
+drc draw seed 101,dwh_top,5690a56,drc,,,,,0,,,305697,18_top_drc_draws.rst
 top parasitics check alone,dwh_top,f39a0d1,parasitics,,,,,,,,305697,21_planted_faults.rst
 tile own-port bench,dwh_tile,47006cc,signoff,18.0,0,9.0,,0,18931,3100,4593,19_tile_bench.rst
 planted faults,dwh_tile,db70065,faults,,,,,,,,4593,21_planted_faults.rst
