@@ -125,7 +125,9 @@ Open:
   `gather_on_shadow` left out of reset, an unknown that stays inside the
   tile passes it (`runs/` record 21);
 - the sign-off's drc reads a sample of 626 of the top's 3,128 windows a
-  draw; more draws are in `runs/` record 18.
+  draw. The default draw and seed 101 read 898 windows together (28.7% of
+  the die) and found no violation (`runs/` record 18); the other 71% has
+  no rule check yet, and at least three more draws are still to run.
 
 ## Building and testing
 
