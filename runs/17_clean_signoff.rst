@@ -59,3 +59,12 @@ is the top's and its faults check had nothing to judge; the tile passed its
 full sign-off again with the new bench and faults afterwards (28 passed,
 commit 47006cc). The top's faults were judged only in a run of that check
 alone (record 21).
+
+CI
+--
+
+``.ci/run`` on a clean clone of 5690a56 (the tile's own bench, the planted
+faults and the hand-off scripts in place), with an empty ``HOME``, passed in
+35 minutes beside a drc draw. Its first try, on 54a679d, stopped at once:
+our design-file check still expected the tile's bench to bring the rest of
+the RTL, and now takes a bench on the tile's own ports.
