@@ -42,3 +42,6 @@ together             898 of 3,128 (28.7%)
 
 The draws overlap far more than independent fifths would (354 windows in
 common, against about 125), so each further draw adds less than a fifth.
+
+Seed 103 was started beside seed 102 and stopped after 20 minutes, with 12
+windows read, because it could not end before the machine had to be free.
