@@ -16,8 +16,8 @@ top beside them.
 Draws alone
 -----------
 
-Seed 101 ran again with 7 cores beside CI, in 57 minutes, and found no
-violation::
+Seed 101 ran again with 7 cores beside CI, in 57 minutes, and seed 102
+with 8 cores alone, in 59 minutes. Neither found a violation::
 
     PASS  drc          3 of 3 items passed, 3397 s
             note: the deck ran on 626 of the die's 3128 windows; --seed draws others
@@ -37,11 +37,15 @@ draw                 windows not read     violations stock markers
 ==================== ======= ============ ========== =============
 default (record 17)  626     626          0          720,716
 seed 101             626     272          0          723,927
-together             898 of 3,128 (28.7%)
+seed 102             626     212          0          714,112
+together             1,110 of 3,128 (35.5%)
 ==================== ======= ============ ========== =============
 
 The draws overlap far more than independent fifths would (354 windows in
-common, against about 125), so each further draw adds less than a fifth.
+common between the first two, against about 125), so each further draw adds
+less than a fifth. Three draws read 35.5% of the die; at the rate of the
+last one, covering most of the rest would take many more hours of draws,
+and two of the four further draws planned are done.
 
 Seed 103 was started beside seed 102 and stopped after 20 minutes, with 12
 windows read, because it could not end before the machine had to be free.

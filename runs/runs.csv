@@ -37,6 +37,7 @@ clean make signoff,dwh_tile,f39a0d1,signoff,18.0,0,9.0,,0,18931,3100,4593,17_cle
 clean make signoff,dwh_top,f39a0d1,signoff,9.6,0,4.9,,0,109124,16703,305697,17_clean_signoff.rst
 drc draw seeds 101 and 102 (ended out of memory),dwh_top,f39a0d1,drc,,,,,,,,305697,18_top_drc_draws.rst
 drc draw seed 101,dwh_top,5690a56,drc,,,,,0,,,305697,18_top_drc_draws.rst
+drc draw seed 102,dwh_top,c46cdcc,drc,,,,,0,,,305697,18_top_drc_draws.rst
 drc draw seed 103 (stopped),dwh_top,c46cdcc,drc,,,,,,,,305697,18_top_drc_draws.rst
 CI on a clean clone (design-file check),dwh_top,54a679d,ci,,,,,,,,305697,17_clean_signoff.rst
 CI on a clean clone,dwh_top,5690a56,ci,,,,,,,,305697,17_clean_signoff.rst

@@ -125,9 +125,10 @@ Open:
   `gather_on_shadow` left out of reset, an unknown that stays inside the
   tile passes it (`runs/` record 21);
 - the sign-off's drc reads a sample of 626 of the top's 3,128 windows a
-  draw. The default draw and seed 101 read 898 windows together (28.7% of
-  the die) and found no violation (`runs/` record 18); the other 71% has
-  no rule check yet, and at least three more draws are still to run.
+  draw. The default draw and seeds 101 and 102 read 1,110 windows
+  together (35.5% of the die) and found no violation (`runs/` record 18);
+  the other 64.5% has no rule check yet, and at least two more draws are
+  still to run.
 
 ## Building and testing
 
