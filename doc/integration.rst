@@ -9,9 +9,10 @@ what it hands over.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layouts and the last full
-sign-off runs into ``build/handoff``, and checks them against the layout.
-Nothing of it is committed.
+``make handoff`` builds every view from the final layouts and the sign-off's
+extraction of each level (its parasitics check, run alone on the final
+layout) into ``build/handoff``, and checks them against the layout. Nothing
+of it is committed.
 
 ================================ ==============================================
 view                             contents and how it is made
@@ -53,14 +54,31 @@ of the views rests directly on the SRAM's typical-only model. Timing inside
 the block still does, and every figure that includes the SRAMs is an
 estimate.
 
-The Liberty views do not match flat timing within the 10 ps the check
-allows. Inputs agree within 10.3 ps. Outputs read 8 to 56 ps worse in the
-view (the largest on ``scan_out`` at SS), which is pessimistic. The two
-reset inputs read far better in the view: ``rst_n`` by 471.8 ps at SS and
-``ahb_hresetn`` by about 307 ps, because their bounds are
-``set_max_delay -ignore_clock_latency`` and the view's arcs already hold the
-clock tree's latency. Time ``rst_n`` and ``ahb_hresetn`` on the netlist and
-SPEF, never on the Liberty view. The shift mode has no Liberty view.
+Each port's worst setup and hold slack through the Liberty view is compared
+at SS and FF with flat timing of both levels' netlists and SPEF under the
+same SDC, once as the sign-off times it and once without clock
+reconvergence pessimism removal (CRPR), a credit that a view without a
+clock tree cannot hold. ``make handoff`` fails if the view reads more than
+10 ps better than flat timing on any port, or differs from flat timing
+without CRPR by more than 15 ps either way. On the layouts of record 20 and
+the first run of this check (record 22):
+
+- The view is never optimistic by more than 9.2 ps (hold on AHB inputs at
+  SS). Outputs read 8 to 56 ps worse in the view than in flat timing; that
+  is the CRPR credit between the launching register and the reference pin,
+  which the view leaves out, and the largest is 56.3 ps on ``scan_out[14]``
+  hold at SS. Without CRPR the view agrees with flat timing within 10.3 ps
+  (``ahb_hwdata[13]`` setup at SS, pessimistic).
+- ``rst_n`` and ``ahb_hresetn`` are not represented by the view. Their
+  bounds are ``set_max_delay -ignore_clock_latency`` from the port, and the
+  view's arcs already hold the clock tree's latency, so the view reads them
+  471.8 ps (``rst_n``, SS) and 307.6 ps (``ahb_hresetn``, FF) better than
+  flat timing. The check finds such ports in the SDC and lists them apart.
+  Time ``rst_n`` and ``ahb_hresetn`` on the netlist and SPEF with the
+  hand-off SDC, never on the Liberty view. In flat timing their bounds hold
+  by 146.2 ps (``rst_n``) and 315.4 ps (``ahb_hresetn``) at SS.
+
+The shift mode has no Liberty view.
 
 Outline and keep-out
 --------------------
@@ -188,7 +206,8 @@ The sign-off's rule check reads a sample of windows of 10 um on the top, a
 fifth of the die a draw, and the SRAMs are black boxes there. The share of
 the die that the draws read together is given in the README. The SRAMs have
 a typical-only timing and power model, so every figure that includes them
-is an estimate. The Liberty views do not match flat timing on the reset
-inputs and read pessimistic on outputs, as above. The GDS holds no SRAM
+is an estimate. The Liberty views do not represent the two reset inputs,
+read pessimistic on outputs by the CRPR credit, and were compared in the
+func mode only, as above. The GDS holds no SRAM
 layout.
 

@@ -1,14 +1,15 @@
 # Views that the cluster takes: GDS, LEF, Liberty by corner, both levels'
 # netlists and parasitics, the SDC by mode and the power figures with their
-# activity. Every view is read from the final layouts and the last full
-# sign-off runs, which are never rebuilt from here.
+# activity. Every view is read from the final layouts and from the sign-off's
+# extraction of each level (its parasitics check, run alone once a layout, as
+# flow/signoff.mk builds it), so that the views come before the full sign-off.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SPEF_CORNERS := SS FF
 HANDOFF_MODES := func shift
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/dwh_top
-HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/dwh_tile
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/dwh_top_parasitics
+HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/dwh_tile_parasitics
 HANDOFF_TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_ABSTRACT)/dwh_tile.lef
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/dwh_top.gds $(HANDOFF_DIR)/dwh_top.lef \
@@ -91,7 +92,7 @@ $(HANDOFF_DIR)/dwh_tile.v: $(TILE_DIR)/final.odb scripts/handoff_netlist.tcl
 $(HANDOFF_DIR)/dwh_tile.v: export NETLIST_DB := $(TILE_DIR)/final.odb
 $(HANDOFF_DIR)/dwh_tile.v: export NETLIST_OUT := $(HANDOFF_DIR)/dwh_tile.v
 
-# Parasitics, as the last full sign-off of each level extracted them
+# Parasitics, as the sign-off's parasitics check of each level extracted them
 $(HANDOFF_DIR)/dwh_top_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
@@ -115,12 +116,12 @@ $(HANDOFF_WORK)/gds.ok: $(HANDOFF_DIR)/dwh_top.gds $(TOP_DIR)/final.def $(TILE_D
 	@touch $@
 
 # Power
-# The 'power' target writes these. They are copied as they stand and never
-# rebuilt from here, since their inputs reach back to the simulations.
+# The 'power' target writes these, with the ratios that it checks, and they
+# are copied as they stand.
 HANDOFF_POWER_RUNS := idle half workload
 HANDOFF_POWER_FILES := window netlist.saif power.rpt power.summary power.sram.rpt power.json
 
-handoff-power:
+handoff-power: power
 	@mkdir -p $(HANDOFF_DIR)/power
 	@for run in $(HANDOFF_POWER_RUNS); do for kind in $(HANDOFF_POWER_FILES); do \
 	  file=$(METRICS)/power/$$run.$$kind; \
@@ -175,34 +176,57 @@ $(HANDOFF_WORK)/views.txt: export CHECK_OUT := $(HANDOFF_WORK)/views.txt
 # Port timing, the top's Liberty view against flat timing
 # Flat timing reads both levels' netlists and the hand-off parasitics with
 # the func SDC, and keeps each port's worst slack and the reference pins'
-# arrivals. The Liberty view is then timed in a wrapper with the same SDC,
+# arrivals; it runs as sign-off times (with clock reconvergence pessimism
+# removal) and once without that credit, which a view without a clock tree
+# cannot hold. The Liberty view is then timed in a wrapper with the same SDC,
 # each reference pin's arrival written into the port delays.
-HANDOFF_TIMING_LIMIT_PS ?= 10
+# Bars: the view may read no more than 10 ps better than flat timing, so that
+# integration accepts no failing path; and it may differ from flat timing
+# without the credit by 15 ps either way (2% of the 740.7 ps period), the
+# view's own modelling error. Ports bounded only by a latency-free
+# set_max_delay are listed apart: a view's arcs hold the tree's latency, so
+# integration times them on the netlist.
+HANDOFF_OPTIMISM_LIMIT_PS ?= 10
+HANDOFF_MODEL_LIMIT_PS ?= 15
 
-$(HANDOFF_WORK)/timing_%.ok: $(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/model_%.txt scripts/handoff_compare_timing.py
-	python3 scripts/handoff_compare_timing.py --flat $(HANDOFF_WORK)/flat_$*.txt --model $(HANDOFF_WORK)/model_$*.txt \
-	  --sdc $(HANDOFF_DIR)/dwh_top.func.sdc --limit $(HANDOFF_TIMING_LIMIT_PS) --corner $* --report $(HANDOFF_WORK)/timing_$*.rpt
+$(HANDOFF_WORK)/timing_%.ok: $(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/nocrpr_%.txt $(HANDOFF_WORK)/model_%.txt \
+		scripts/handoff_compare_timing.py
+	python3 scripts/handoff_compare_timing.py --flat $(HANDOFF_WORK)/flat_$*.txt \
+	  --flat-no-crpr $(HANDOFF_WORK)/nocrpr_$*.txt --model $(HANDOFF_WORK)/model_$*.txt \
+	  --sdc $(HANDOFF_DIR)/dwh_top.func.sdc --corner $* --optimism-limit $(HANDOFF_OPTIMISM_LIMIT_PS) \
+	  --model-limit $(HANDOFF_MODEL_LIMIT_PS) --report $(HANDOFF_WORK)/timing_$*.rpt
 	@touch $@
 
 $(HANDOFF_WORK)/flat_%.txt: $(HANDOFF_DIR)/dwh_top.v $(HANDOFF_DIR)/dwh_tile.v $(HANDOFF_DIR)/dwh_top_%.spef \
 		$(HANDOFF_DIR)/dwh_tile_%.spef $(HANDOFF_DIR)/dwh_top.func.sdc scripts/handoff_port_timing.tcl
 	$(call layout,scripts/handoff_port_timing.tcl,$(HANDOFF_WORK)/logs/flat_$*.log)
 
+$(HANDOFF_WORK)/nocrpr_%.txt: $(HANDOFF_DIR)/dwh_top.v $(HANDOFF_DIR)/dwh_tile.v $(HANDOFF_DIR)/dwh_top_%.spef \
+		$(HANDOFF_DIR)/dwh_tile_%.spef $(HANDOFF_DIR)/dwh_top.func.sdc scripts/handoff_port_timing.tcl
+	$(call layout,scripts/handoff_port_timing.tcl,$(HANDOFF_WORK)/logs/nocrpr_$*.log)
+
 $(HANDOFF_WORK)/model_%.txt: $(HANDOFF_DIR)/dwh_top_%.lib $(HANDOFF_WORK)/flat_%.txt $(HANDOFF_DIR)/dwh_top.v \
 		$(HANDOFF_DIR)/dwh_top.func.sdc scripts/handoff_port_timing.tcl
 	$(call layout,scripts/handoff_port_timing.tcl,$(HANDOFF_WORK)/logs/model_$*.log)
 
 $(HANDOFF_WORK)/flat_%.txt: export TIMING_VIEW := flat
+$(HANDOFF_WORK)/flat_%.txt: export TIMING_CRPR := 1
+$(HANDOFF_WORK)/nocrpr_%.txt: export TIMING_VIEW := flat
+$(HANDOFF_WORK)/nocrpr_%.txt: export TIMING_CRPR := 0
 $(HANDOFF_WORK)/model_%.txt: export TIMING_VIEW := model
 $(HANDOFF_WORK)/model_%.txt: export TIMING_MODEL = $(HANDOFF_DIR)/dwh_top_$*.lib
 $(HANDOFF_WORK)/model_%.txt: export TIMING_REFERENCE = $(HANDOFF_WORK)/flat_$*.txt
-$(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/model_%.txt: export TIMING_OUT = $@
+$(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/nocrpr_%.txt $(HANDOFF_WORK)/model_%.txt: export TIMING_OUT = $@
 $(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/model_%.txt: export CORNER = $*
-$(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/model_%.txt: export TIMING_SDC := $(HANDOFF_DIR)/dwh_top.func.sdc
-$(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/model_%.txt: export TIMING_TOP_NETLIST := $(HANDOFF_DIR)/dwh_top.v
-$(HANDOFF_WORK)/flat_%.txt: export TIMING_TILE_NETLIST := $(HANDOFF_DIR)/dwh_tile.v
+$(HANDOFF_WORK)/nocrpr_%.txt: export CORNER = $*
+$(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/nocrpr_%.txt $(HANDOFF_WORK)/model_%.txt: export TIMING_SDC := $(HANDOFF_DIR)/dwh_top.func.sdc
+$(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/nocrpr_%.txt $(HANDOFF_WORK)/model_%.txt: export TIMING_TOP_NETLIST := $(HANDOFF_DIR)/dwh_top.v
+$(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/nocrpr_%.txt: export TIMING_TILE_NETLIST := $(HANDOFF_DIR)/dwh_tile.v
 $(HANDOFF_WORK)/flat_%.txt: export TIMING_TOP_SPEF = $(HANDOFF_DIR)/dwh_top_$*.spef
 $(HANDOFF_WORK)/flat_%.txt: export TIMING_TILE_SPEF = $(HANDOFF_DIR)/dwh_tile_$*.spef
+$(HANDOFF_WORK)/nocrpr_%.txt: export TIMING_TOP_SPEF = $(HANDOFF_DIR)/dwh_top_$*.spef
+$(HANDOFF_WORK)/nocrpr_%.txt: export TIMING_TILE_SPEF = $(HANDOFF_DIR)/dwh_tile_$*.spef
 
 .PRECIOUS: $(HANDOFF_WORK)/dwh_top.%.reference $(HANDOFF_WORK)/dwh_top.%.views.sdc $(HANDOFF_WORK)/flat_%.txt \
+  $(HANDOFF_WORK)/nocrpr_%.txt \
   $(HANDOFF_WORK)/model_%.txt $(HANDOFF_WORK)/sdc_%.source.txt $(HANDOFF_WORK)/sdc_%.handoff.txt

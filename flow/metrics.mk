@@ -71,10 +71,10 @@ gating-tile: $(METRICS_TILE_NETLIST)
 # Flat timing
 # One session a corner and mode, as the sign-off times them. Use make -k to see
 # all four when one fails. On the final layouts the levels take the sign-off's
-# parasitics of each corner (FLAT_PARASITICS = signoff), so a run of both
-# levels' sign-off must come first. Our own extraction of the views keeps the
-# coupling capacitance and read the top's long legs 20 to 30 ps slower than the
-# sign-off's (runs/ record 14); it serves the earlier stages (views).
+# parasitics of each corner (FLAT_PARASITICS = signoff), which make takes
+# from a run of each level's parasitics check alone. Our own extraction of
+# the views keeps the coupling capacitance and read the top's long legs 20
+# to 30 ps slower than the sign-off's (runs/ record 14); it serves the earlier stages (views).
 FLAT_PARASITICS ?= signoff
 FLAT_SIGNOFF_DIR := $(METRICS)/parasitics
 FLAT_SPEF_INPUTS := $(if $(filter signoff,$(FLAT_PARASITICS)), \
@@ -83,9 +83,9 @@ FLAT_SPEF_INPUTS := $(if $(filter signoff,$(FLAT_PARASITICS)), \
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
 
 # The sign-off's parasitics, copied out of its folders, which the copies of
-# the project for planted faults leave out. The top's come from a run of the
-# parasitics check alone, ahead of its full sign-off (flow/signoff.mk).
-SIGNOFF_PARASITICS_dwh_tile ?= $(BUILD)/signoff/dwh_tile/parasitics
+# the project for planted faults leave out. They come from a run of each
+# level's parasitics check alone, ahead of the full sign-off (flow/signoff.mk).
+SIGNOFF_PARASITICS_dwh_tile ?= $(BUILD)/signoff/dwh_tile_parasitics/parasitics
 SIGNOFF_PARASITICS_dwh_top  ?= $(BUILD)/signoff/dwh_top_parasitics/parasitics
 
 .SECONDEXPANSION:
@@ -94,7 +94,7 @@ $(FLAT_SIGNOFF_DIR)/%.spef: $$(SIGNOFF_PARASITICS_$$(*D))/$$(*F).spef
 	cp $< $@
 
 $(BUILD)/signoff/%.spef:
-	@echo "flat timing: $@ is missing: run the sign-off's parasitics check of that level first" >&2; exit 1
+	@echo "flat timing: $@ is missing and has no rule here: run 'make signoff-parasitics'" >&2; exit 1
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(METRICS)/flat/$(run).done)
 	@cat $(foreach run,$(FLAT_RUNS),$(METRICS)/flat/$(run).txt)

@@ -46,3 +46,4 @@ tile own-port bench,dwh_tile,47006cc,signoff,18.0,0,9.0,,0,18931,3100,4593,19_ti
 planted faults,dwh_tile,db70065,faults,,,,,,,,4593,21_planted_faults.rst
 planted faults,dwh_top,db70065,faults,,,,,,,,305697,21_planted_faults.rst
 hand-off views,dwh_top,78d3aaf,handoff,,,,,,109124,16703,305697,20_handoff_views.rst
+hand-off timing check (CRPR, reset ports),dwh_top,5f8f626,handoff,,,,,,,,305697,22_handoff_timing.rst

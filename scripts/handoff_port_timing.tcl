@@ -24,6 +24,15 @@ set platform $::env(PLATFORM_DIR)
 set view $::env(TIMING_VIEW)
 set corner $::env(CORNER)
 set sdc_text [read_text $::env(TIMING_SDC)]
+
+# Clock reconvergence pessimism removal: on by default. A Liberty view holds no
+# clock tree and so earns no such credit, and flat timing runs once without it
+# to compare with the view like for like.
+set crpr [expr {[info exists ::env(TIMING_CRPR)] ? $::env(TIMING_CRPR) : 1}]
+if {$crpr ni {0 1}} {
+  fail "TIMING_CRPR must be 0 or 1, not '$crpr'"
+}
+set sta_crpr_enabled $crpr
 set reference_pattern {\-reference_pin \[get_pins \{([^\}]+)\}\]}
 
 # Libraries of the corner
@@ -166,6 +175,7 @@ set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sou
 set out [open $::env(TIMING_OUT) w]
 puts $out "corner $corner"
 puts $out "view $view"
+puts $out "crpr $crpr"
 foreach line $references {
   puts $out $line
 }
@@ -196,5 +206,5 @@ close $out
 if {!$timed} {
   fail "no port path was timed"
 }
-puts "port timing: $view at $corner, $timed port slacks"
+puts "port timing: $view at $corner, crpr $crpr, $timed port slacks"
 exit 0

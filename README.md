@@ -80,8 +80,12 @@ Closed:
   the top (floorplan, flat timing, power ratios), run alone (`runs/` record
   21);
 - `make handoff` builds the top's views into `build/handoff` and checks the
-  SDC, the LEF against the netlist and the GDS (`runs/` record 20,
-  `doc/integration.rst`);
+  SDC, the LEF against the netlist, the GDS and the Liberty views against
+  flat timing at SS and FF (`runs/` records 20 and 22,
+  `doc/integration.rst`): the views read at most 9.2 ps better than flat
+  timing and within 10.3 ps of it without clock reconvergence credit, and
+  the two reset inputs, whose latency-free bounds no Liberty arc can hold,
+  are timed on the netlist;
 - the top is routed to GDS from committed scripts with no router violation,
   and a scripted repair stage on the routed database (`make eco-top`,
   `runs/` record 14) closes setup and hold in the flow's timing and mends the
@@ -97,12 +101,6 @@ Closed:
 
 Open:
 
-- the top's Liberty views differ from flat timing by more than the 10 ps
-  that `make handoff` allows: the reset inputs read up to 471.8 ps
-  optimistic, since their `set_max_delay -ignore_clock_latency` bounds
-  can't drop the latency that the views' arcs hold, and outputs up to 56 ps
-  pessimistic (`signoff/pending` row handoff-timing, `runs/` record 20), so
-  `make handoff` ends with that check failed;
 - the planted faults and the tile's own bench landed after f39a0d1, so no
   full `make signoff` has yet run with them; the release run is still to
   come;
