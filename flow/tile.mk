@@ -132,6 +132,12 @@ $(TILE_DIR)/stamps/gds.sha: $(TILE_DIR)/final.def $(TILE_DIR)/klayout.lyt $(TILE
 $(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def flow/common/image.tcl
 	LEF_FILES='$(TILE_LEFS)' DEF_FILE=$< IMAGE_FILE=$@ $(IMAGE_TOOL) flow/common/image.tcl > $(TILE_DIR)/logs/$*_image.log 2>&1
 
+# The README's picture of the finished tile, committed: about 600 pixels
+# across, without the supply nets.
+doc/images/dwh_tile.png: $(TILE_DIR)/final.def flow/common/image.tcl
+	LEF_FILES='$(TILE_LEFS)' DEF_FILE=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.115 IMAGE_NO_SUPPLY=1 \
+	  $(IMAGE_TOOL) flow/common/image.tcl > $(TILE_DIR)/logs/doc_image.log 2>&1
+
 TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
 
 # Abstract for the top

@@ -11,6 +11,11 @@ AHB-Lite registers and drains the results on a 128-bit port.
 
 ![Top level after routing](doc/images/dwh_top.png)
 
+![One tile after routing, its pins on the north edge](doc/images/dwh_tile.png)
+
+Both pictures are drawn from the final DEFs (`make doc/images/dwh_tile.png`
+for the tile).
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
