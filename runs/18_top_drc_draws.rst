@@ -38,7 +38,8 @@ draw                 windows not read     violations stock markers
 default (record 17)  626     626          0          720,716
 seed 101             626     272          0          723,927
 seed 102             626     212          0          714,112
-together             1,110 of 3,128 (35.5%)
+seed 103             626     166          0          708,721
+together             1,276 of 3,128 (40.8%)
 ==================== ======= ============ ========== =============
 
 The draws overlap far more than independent fifths would (354 windows in
@@ -49,3 +50,14 @@ and two of the four further draws planned are done.
 
 Seed 103 was started beside seed 102 and stopped after 20 minutes, with 12
 windows read, because it could not end before the machine had to be free.
+
+Seed 103 ran again in full later, with 7 cores beside the clean rebuild of
+the layouts (record 23), in 66 minutes, on the same final layout (the
+rebuilt DEF equals it byte for byte). It found no violation::
+
+    PASS  drc          3 of 3 items passed, 3929 s
+            note: the deck ran on 626 of the die's 3128 windows; --seed draws others
+            note: 708721 markers lie in 16 rules that stock blocks break too, and are not judged
+
+With it, four draws have read 1,276 windows, 40.8% of the die. Seed 103
+added only 166 windows that no draw had read before.

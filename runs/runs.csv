@@ -47,3 +47,4 @@ planted faults,dwh_tile,db70065,faults,,,,,,,,4593,21_planted_faults.rst
 planted faults,dwh_top,db70065,faults,,,,,,,,305697,21_planted_faults.rst
 hand-off views,dwh_top,78d3aaf,handoff,,,,,,109124,16703,305697,20_handoff_views.rst
 hand-off timing check (CRPR, reset ports),dwh_top,5f8f626,handoff,,,,,,,,305697,22_handoff_timing.rst
+drc draw seed 103,dwh_top,60c622b,drc,,,,,0,,,305697,18_top_drc_draws.rst
