@@ -48,3 +48,7 @@ planted faults,dwh_top,db70065,faults,,,,,,,,305697,21_planted_faults.rst
 hand-off views,dwh_top,78d3aaf,handoff,,,,,,109124,16703,305697,20_handoff_views.rst
 hand-off timing check (CRPR, reset ports),dwh_top,5f8f626,handoff,,,,,,,,305697,22_handoff_timing.rst
 drc draw seed 103,dwh_top,60c622b,drc,,,,,0,,,305697,18_top_drc_draws.rst
+make handoff (release run),dwh_top,28eec3c,handoff,,,,,,109124,16703,305697,23_release_run.rst
+release sign-off,dwh_tile,28eec3c,signoff,18.0,0,9.0,,0,18931,3100,4593,23_release_run.rst
+drc draw seed 104 (ended out of memory),dwh_top,28eec3c,drc,,,,,,,,305697,23_release_run.rst
+drc draw seed 104 (ended out of memory again),dwh_top,28eec3c,drc,,,,,,,,305697,23_release_run.rst

@@ -106,9 +106,12 @@ Closed:
 
 Open:
 
-- the planted faults and the tile's own bench landed after f39a0d1, so no
-  full `make signoff` has yet run with them; the release run is still to
-  come;
+- the release run (`runs/` record 23) is under way from a clean clone of
+  28eec3c: `make handoff` passed every check there (68 minutes), and the
+  tile passed its full sign-off with the release bars (`SIGNOFF PASS`, 29
+  passed, planted faults 4 of 4); the top's sign-off with the release bars
+  and our own checks had not ended when this was written, so release 1.0
+  is not yet named;
 - six mutants survive at the top and three in the tile, in the sign-off's
   draw, and no port-level test is known that could catch them. Five change
   only power: a clock gate's enable held open, or left shut in reset, for
@@ -128,10 +131,13 @@ Open:
   `gather_on_shadow` left out of reset, an unknown that stays inside the
   tile passes it (`runs/` record 21);
 - the sign-off's drc reads a sample of 626 of the top's 3,128 windows a
-  draw. The default draw and seeds 101 and 102 read 1,110 windows
-  together (35.5% of the die) and found no violation (`runs/` record 18);
-  the other 64.5% has no rule check yet, and at least two more draws are
-  still to run.
+  draw. The default draw and seeds 101, 102 and 103 read 1,276 windows
+  together (40.8% of the die) and found no violation (`runs/` record 18);
+  the other 59.2% has no rule check yet. Seed 104 ended out of memory twice
+  beside the release run (record 23), so one of the four further draws is
+  still to run;
+- the tile's rtl check rests 437 of its 12,205 compare points on 20,000
+  random cycles rather than a proof (record 23).
 
 ## Building and testing
 
