@@ -40,7 +40,22 @@ points of the tile rest on 20,000 random cycles rather than a proof.
 Top sign-off, release bars
 --------------------------
 
-Running when this record was first written.
+::
+
+    SIGNOFF PASS dwh_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+It took 14,411 s of ``make signoff`` (tile and top runs and our checks), with
+the planted faults 3 of 3, the outline goals 2 of 2 and the record check 21
+of 21 (every main figure equal to ``runs/signoff.csv``: setup +9.6 ps at SS,
+hold +4.9 ps at FF). ``make signoff`` ended with exit status 0, and every
+script of ours passed in it: floorplan and scan targets (38 items), scan
+flush of all 4 tile and 16 top chains, the four-state reset check, both
+equivalences (top 10,255 points, 46 s), the bench checks (10 runs), SLVT
+share (tile 8.7%, top 13.2%, chip 10.1%), flops behind gates (95.2%, 98.7%,
+99.6%), power ratios (idle 1.2%, six tiles 52.9%) and flat timing (SS func
+setup +8.1 ps, hold +21.8 ps; FF hold +1.9 ps).
+
+Release 1.0 is commit 28eec3c, tagged ``v1.0``.
 
 drc draws beside it
 -------------------

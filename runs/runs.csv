@@ -52,3 +52,4 @@ make handoff (release run),dwh_top,28eec3c,handoff,,,,,,109124,16703,305697,23_r
 release sign-off,dwh_tile,28eec3c,signoff,18.0,0,9.0,,0,18931,3100,4593,23_release_run.rst
 drc draw seed 104 (ended out of memory),dwh_top,28eec3c,drc,,,,,,,,305697,23_release_run.rst
 drc draw seed 104 (ended out of memory again),dwh_top,28eec3c,drc,,,,,,,,305697,23_release_run.rst
+release sign-off,dwh_top,28eec3c,signoff,9.6,0,4.9,,0,109124,16703,305697,23_release_run.rst

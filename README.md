@@ -65,6 +65,13 @@ levels to GDS, with a repair stage on the routed top.
 
 Closed:
 
+- release 1.0 is commit 28eec3c, tag `v1.0`: from a clean clone, `make
+  handoff` passed every check and `make signoff SIGNOFF_FLAGS=--release`
+  gave `SIGNOFF PASS` at both levels (tile 29, top 31 checks passed, planted
+  faults 4 of 4 and 3 of 3) with every script of ours passing and the same
+  figures as the table below (`runs/` record 23); the commits after it
+  change only documentation, records and the tile picture;
+
 - the RTL is frozen at commit 686713e (see the specification, section RTL
   freeze); CI runs coverage from then on;
 - one `make signoff` from a clean clone of f39a0d1 rebuilds both levels and
@@ -106,12 +113,6 @@ Closed:
 
 Open:
 
-- the release run (`runs/` record 23) is under way from a clean clone of
-  28eec3c: `make handoff` passed every check there (68 minutes), and the
-  tile passed its full sign-off with the release bars (`SIGNOFF PASS`, 29
-  passed, planted faults 4 of 4); the top's sign-off with the release bars
-  and our own checks had not ended when this was written, so release 1.0
-  is not yet named;
 - six mutants survive at the top and three in the tile, in the sign-off's
   draw, and no port-level test is known that could catch them. Five change
   only power: a clock gate's enable held open, or left shut in reset, for
