@@ -22,12 +22,13 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Figures come from one `make signoff` from a clean clone of commit f39a0d1
-(RTL of 686713e, frozen there), with an empty build folder, on 8 threads
-(`runs/` record 17). It rebuilt both levels to GDS, with layouts identical
-to those of a86a6ae, and gave `SIGNOFF PASS` at both levels with every
-script of ours passing, in 269 minutes. Rows that name another run come
-from it.
+Figures come from the release run of release 1.0: `make handoff` and then
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 28eec3c
+(tag `v1.0`, RTL of 686713e, frozen there), with an empty build folder, on
+8 threads (`runs/` record 23). Both levels gave `SIGNOFF PASS` and every
+script of ours passed; each figure equals that of the earlier clean run of
+f39a0d1 (record 17), whose layouts the rebuild repeats byte for byte. Rows
+that name another run come from it.
 
 | target (specification) | measured | run |
 |---|---|---|
