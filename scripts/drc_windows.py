@@ -49,6 +49,9 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cut", action="append", default=[], metavar="FOLDER",
+                        help="one of the folders, from a draw stopped once its windows were cut: "
+                             "its windows join the count, and it has no verdict to judge")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
 
@@ -58,15 +61,32 @@ def main():
 
     union = set()
     lines = []
+    cut_only = set(args.cut)
+    if not cut_only <= set(args.folders):
+        sys.exit(f"error: --cut names folders not given: {sorted(cut_only - set(args.folders))}")
+    full = [folder for folder in args.folders if folder not in cut_only]
+    if not full:
+        sys.exit("error: no draw that ran to the end")
+    # A draw stopped early may hold only part of its cut: each folder must hold
+    # as many windows as the draws that ran to the end.
+    counts = {len(glob.glob(os.path.join(folder, "drc", "window*.gds"))) for folder in full}
+    if len(counts) != 1:
+        sys.exit(f"error: the full draws hold different numbers of windows: {sorted(counts)}")
     for folder in args.folders:
         files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not files:
             sys.exit(f"error: {folder}: no window was written")
+        if len(files) not in counts:
+            sys.exit(f"error: {folder}: {len(files)} windows, against {counts.pop()} in each full draw")
         seen = {window_key(path) for path in files}
         if len(seen) != len(files):
             sys.exit(f"error: {folder}: {len(files)} windows give only {len(seen)} distinct contents")
         new = len(seen - union)
         union |= seen
+        if folder in cut_only:
+            lines.append(f"{os.path.basename(folder.rstrip('/'))}: {len(seen)} windows cut, "
+                         f"{new} not read before; deck not run in this folder")
+            continue
         entry = draw_verdict(folder)
         # Each draw's folder is named after its seed (dwh_top_drc_s101)
         match = re.search(r"_s(\d+)$", folder.rstrip("/"))
