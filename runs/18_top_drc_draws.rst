@@ -61,3 +61,43 @@ rebuilt DEF equals it byte for byte). It found no violation::
 
 With it, four draws have read 1,276 windows, 40.8% of the die. Seed 103
 added only 166 windows that no draw had read before.
+
+Seed 104, and the earlier draws' windows cut again
+--------------------------------------------------
+
+On a new machine, commit 394a7e2 rebuilt both levels to GDS (``make gds-tile
+abstract-tile`` and ``make gds-top``, 8 threads, 22 minutes). The flow's
+final report gives the figures of the earlier rebuilds (setup +5.7 ps at SS,
+hold +8.2 ps at FF, no router violation), and the window count below shows
+that the same layout was drawn.
+
+Seed 104 ran with 7 cores, beside the default draw run again with 7 cores;
+each held about 12 GB, and the two together at most 31 GB of 47. Neither
+found a violation::
+
+    seed 104   PASS  drc   3 of 3 items passed, 3281 s
+                 note: the deck ran on 626 of the die's 3128 windows; --seed draws others
+                 note: 712445 markers lie in 14 rules that stock blocks break too, and are not judged
+    default    PASS  drc   3 of 3 items passed, 3392 s
+                 note: 720716 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The default draw gave the same 720,716 stock markers as in record 17. The
+earlier draws' folders were on the old machine, so the windows of seeds 101,
+102 and 103 were cut again: each draw was started with its seed, its 626
+window files were kept once the deck had started on the first of them (13 to
+15 minutes), and the run was then stopped. ``scripts/drc_windows.py --cut``
+counts such folders into the union without a verdict; their verdicts are
+those above. The cut windows give each draw the same count of windows not
+read before as in the table above, draw for draw, so the seeds draw the same
+windows on this machine and layout::
+
+    dwh_top_drc (seed default): 626 windows, 626 not read before, violations 0, stock markers 720716
+    cut_s101: 626 windows cut, 272 not read before; deck not run in this folder
+    cut_s102: 626 windows cut, 212 not read before; deck not run in this folder
+    cut_s103: 626 windows cut, 166 not read before; deck not run in this folder
+    dwh_top_drc_s104 (seed 104): 626 windows, 140 not read before, violations 0, stock markers 712445
+    union: 1416 of 3128 windows (45.3%), grid 68 x 46
+
+With seed 104 the five draws have read 1,416 windows, 45.3% of the die, with
+no violation. Each further draw adds fewer windows (272, 212, 166, 140), about
+0.8 of the one before.

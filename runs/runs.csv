@@ -53,3 +53,6 @@ release sign-off,dwh_tile,28eec3c,signoff,18.0,0,9.0,,0,18931,3100,4593,23_relea
 drc draw seed 104 (ended out of memory),dwh_top,28eec3c,drc,,,,,,,,305697,23_release_run.rst
 drc draw seed 104 (ended out of memory again),dwh_top,28eec3c,drc,,,,,,,,305697,23_release_run.rst
 release sign-off,dwh_top,28eec3c,signoff,9.6,0,4.9,,0,109124,16703,305697,23_release_run.rst
+drc draw seed 104,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
+drc draw default again,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
+drc windows cut again for seeds 101 to 103 (stopped after the cut),dwh_top,394a7e2,drc,,,,,,,,305697,18_top_drc_draws.rst
