@@ -71,7 +71,8 @@ Closed:
   gave `SIGNOFF PASS` at both levels (tile 29, top 31 checks passed, planted
   faults 4 of 4 and 3 of 3) with every script of ours passing and the same
   figures as the table below (`runs/` record 23); the commits after it
-  change only documentation, records and the tile picture;
+  change only documentation, records, the tile picture and the script that
+  counts the drc windows;
 
 - the RTL is frozen at commit 686713e (see the specification, section RTL
   freeze); CI runs coverage from then on;
