@@ -27,3 +27,11 @@ build = "python3 tests/faults/plant.py free-clock --netlist build/metrics/views/
 needs = ["build/metrics/views/dwh_tile.v"]
 command = "make THREADS=2 TILE_LAYOUT=build/dwh_tile/final.def -o build/dwh_tile/final.def -o build/metrics/views/dwh_tile.v gating-tile"
 says = "FAIL dwh_tile: 85.7% of its own flops behind a gate"
+
+# Left out of reset, run stays unknown inside the tile while the inputs are
+# idle; the four-state runs of the own-port bench carry it to the ports.
+[[fault]]
+name = "run_left_unknown"
+patch = "tests/faults/tile_unreset_run.patch"
+command = "make THREADS=2 reset-check"
+says = "reset check: dwh_tile bench in four states failed"
