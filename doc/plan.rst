@@ -1065,7 +1065,8 @@ The project's own checks add the power-ratio script, the floorplan check
 (utilization, channels, keep-out, pin sides, macro orientation, routing
 layers, chains), the scan shift simulation through every chain, flat timing
 across the hierarchy, and the four-state reset check, a short simulation in
-which no control output is unknown after reset. Their figures, the cell
+which no control output is unknown after reset, followed at the tile by every
+run of its own-port bench from unknown registers. Their figures, the cell
 counts and the measured sustained rate are recorded with the runs.
 
 RTL freeze

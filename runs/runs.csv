@@ -56,3 +56,5 @@ release sign-off,dwh_top,28eec3c,signoff,9.6,0,4.9,,0,109124,16703,305697,23_rel
 drc draw seed 104,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
 drc draw default again,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
 drc windows cut again for seeds 101 to 103 (stopped after the cut),dwh_top,394a7e2,drc,,,,,,,,305697,18_top_drc_draws.rst
+reset check with the tile bench in four states,dwh_tile,7767405,verify,,,,,,,,,24_reset_bench_runs.rst
+faults check with run_left_unknown (5 of 5),dwh_tile,28de77b,faults,,,,,,,,,24_reset_bench_runs.rst

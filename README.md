@@ -91,8 +91,8 @@ Closed:
   all and 80% of control) judges the top;
 - each of our own checks has a planted fault that the sign-off's faults
   check catches, at the tile (reset check, scan flush, SLVT, gating) and at
-  the top (floorplan, flat timing, power ratios), run alone (`runs/` record
-  21);
+  the top (floorplan, flat timing, power ratios), run alone (`runs/` records
+  21 and 24);
 - `make handoff` builds the top's views into `build/handoff` and checks the
   SDC, the LEF against the netlist, the GDS and the Liberty views against
   flat timing at SS and FF (`runs/` records 20 and 22,
@@ -130,9 +130,12 @@ Open:
   transfer registers, idle multiplier operands and a tile's busy status in
   reset, but the sign-off's mutant runs take no check that reaches inside
   the design;
-- the reset check looks only at outputs: with a tile register such as
-  `gather_on_shadow` left out of reset, an unknown that stays inside the
-  tile passes it (`runs/` record 21);
+- the reset check at the top looks only at outputs with idle inputs. At the
+  tile it also runs the nine runs of the own-port bench in four states, which
+  fail with `run` or `gather_on_shadow` left out of reset (planted fault
+  `run_left_unknown`, `runs/` record 24); the top's bench runs in four
+  states only in `make bench-checks`, outside the reset check. The release
+  run of 28eec3c ran the reset check before the bench runs were added;
 - the sign-off's drc reads a sample of 626 of the top's 3,128 windows a
   draw. The default draw and seeds 101 to 104 read 1,416 windows together
   (45.3% of the die) and found no violation (`runs/` record 18); the other
