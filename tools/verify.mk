@@ -122,12 +122,13 @@ scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(VERIFY_CELLS)/models.f
 # Reset check
 # Four-state RTL runs from unknown registers. After reset, and at the top after
 # the clear, every control output must be 0 or 1 with idle inputs. Then every
-# run of the tile's own-port bench, in four states from unknown registers:
-# its compares fail on an unknown output, so a register left out of reset
-# fails once traffic carries its unknown to a port.
+# run of the tile's own-port bench and of the top's bench, in four states from
+# unknown registers: their compares fail on an unknown output, so a register
+# left out of reset fails once traffic carries its unknown to a port.
 RESET_TILE_RTL ?= $(TILE_RTL)
 RESET_TOP_RTL  ?= $(TOP_RTL)
 RESET_BENCH_DIR ?= $(TILE_VERIFY)/reset_bench
+RESET_TOP_BENCH_DIR ?= $(TOP_VERIFY)/reset_bench
 TILE_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dwh_tile.json'))['bench']['files']))")
 
 reset-check:
@@ -148,6 +149,20 @@ reset-check:
 	if [ $$runs -eq 0 ]; then echo "reset check: the tile bench lists no run"; exit 1; fi; \
 	if [ $$failed -ne 0 ]; then echo "reset check: dwh_tile bench in four states failed"; exit 1; fi; \
 	echo "reset check: dwh_tile bench in four states, $$runs runs pass"
+	@mkdir -p $(RESET_TOP_BENCH_DIR)
+	@runs=0; failed=0; \
+	for plusargs in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ',=' '__'); log=$(RESET_TOP_BENCH_DIR)/$$name.log; runs=$$((runs + 1)); \
+	  timeout $(SIM_TIMEOUT_S) poppy sim --threads $(THREADS) --seed $(SIM_SEED) --top dwh_tb \
+	    tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv $(RESET_TOP_RTL) -f tb/bench.f \
+	    $$(echo "$$plusargs" | tr ',' ' ') > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "reset check: top bench $$name in four states: FAIL, exit $$status, see $$log"; grep -m 3 '^BENCH FAIL' $$log; failed=1; \
+	  fi; \
+	done; \
+	if [ $$runs -eq 0 ]; then echo "reset check: the top bench lists no run"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "reset check: dwh_top bench in four states failed"; exit 1; fi; \
+	echo "reset check: dwh_top bench in four states, $$runs runs pass"
 
 # White-box checks
 # Every run of the top's bench, in four states, with tb/dwh_tb_checks.sv bound
