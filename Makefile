@@ -82,3 +82,12 @@ include flow/handoff.mk
 
 # Checks
 include tools/verify.mk
+
+# Reset probe: every assignment in a reset branch left out in turn, and the
+# reset check run on each copy (runs/ record 24 holds the committed table).
+RESET_PROBE_FILES = $(shell for f in $(TOP_RTL); do grep -qE '^\s*if \((!rst_n|reset|!hresetn)\) begin' $$f && echo $$f; done)
+RESET_PROBE_JOBS ?= 2
+
+.PHONY: reset-probe
+reset-probe:
+	python3 scripts/reset_probe.py --out $(BUILD)/reset_probe.csv --jobs $(RESET_PROBE_JOBS) --work $(BUILD)/reset_probe $(RESET_PROBE_FILES)
