@@ -25,3 +25,12 @@ needs = ["build/metrics/views/dwh_tile.v", "build/metrics/views/dwh_tile.spef", 
          "build/metrics/views/dwh_top.spef", "build/metrics/power/idle.netlist.saif"]
 command = "make THREADS=2 TILE_LAYOUT=build/dwh_tile/final.def TOP_LAYOUT=build/dwh_top/final.def -o build/dwh_tile/final.def -o build/dwh_top/final.def -o build/metrics/views/dwh_tile.v -o build/metrics/views/dwh_top.v -o build/metrics/views/dwh_tile.spef -o build/metrics/views/dwh_top.spef -o build/metrics/power/idle.window -o build/metrics/power/idle.rtl.saif -o build/metrics/power/idle.netlist.saif -o build/metrics/power/half.power.json -o build/metrics/power/workload.power.json -W scripts/power_ratios.tcl power"
 says = "FAIL idle standard-cell power is"
+
+# Left out of reset, the command handshake's pending flag stays unknown while
+# the inputs are idle; the four-state runs of the top's bench carry it to the
+# ports.
+[[fault]]
+name = "cdc_pending_left_unknown"
+patch = "tests/faults/top_unreset_cdc_pending.patch"
+command = "make THREADS=2 reset-check"
+says = "reset check: dwh_top bench in four states failed"
