@@ -58,3 +58,6 @@ drc draw default again,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
 drc windows cut again for seeds 101 to 103 (stopped after the cut),dwh_top,394a7e2,drc,,,,,,,,305697,18_top_drc_draws.rst
 reset check with the tile bench in four states,dwh_tile,7767405,verify,,,,,,,,,24_reset_bench_runs.rst
 faults check with run_left_unknown (5 of 5),dwh_tile,28de77b,faults,,,,,,,,,24_reset_bench_runs.rst
+reset check with the top bench in four states too,dwh_top,0f42937,verify,,,,,,,,,24_reset_bench_runs.rst
+reset probe (205 reset assignments),dwh_top,0f42937,verify,,,,,,,,,24_reset_bench_runs.rst
+planted fault cdc_pending_left_unknown by hand,dwh_top,5d6f259,faults,,,,,,,,,24_reset_bench_runs.rst

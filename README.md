@@ -130,12 +130,13 @@ Open:
   transfer registers, idle multiplier operands and a tile's busy status in
   reset, but the sign-off's mutant runs take no check that reaches inside
   the design;
-- the reset check at the top looks only at outputs with idle inputs. At the
-  tile it also runs the nine runs of the own-port bench in four states, which
-  fail with `run` or `gather_on_shadow` left out of reset (planted fault
-  `run_left_unknown`, `runs/` record 24); the top's bench runs in four
-  states only in `make bench-checks`, outside the reset check. The release
-  run of 28eec3c ran the reset check before the bench runs were added;
+- the reset check runs both levels' benches in four states after the idle
+  checks. Leaving out each of the RTL's 205 reset assignments in turn
+  (`make reset-probe`), the idle checks find 8 and the bench runs 89 more;
+  108 are found by none, and only some of those were traced to a load
+  before use, so a register whose unknown reaches a port only in traffic
+  that no bench makes may remain (`runs/` record 24). The release run of
+  28eec3c ran the reset check before the bench runs were added;
 - the sign-off's drc reads a sample of 626 of the top's 3,128 windows a
   draw. The default draw and seeds 101 to 104 read 1,416 windows together
   (45.3% of the die) and found no violation (`runs/` record 18); the other
@@ -166,7 +167,8 @@ Other entry points:
 | `make place-top`, `make cts-top`, `make grt-top`, `make route-top` | top layout stages |
 | `make eco-top`, `make gds-top` | repair on the routed top, finish and GDS |
 | `make equiv-tile`, `make equiv-top` | equivalence of the last netlists with the RTL |
-| `make scan-tile`, `make scan-top`, `make reset-check` | scan flush through every chain, four-state reset check |
+| `make scan-tile`, `make scan-top`, `make reset-check` | scan flush through every chain; four-state reset check (idle outputs, then both benches from unknown registers) |
+| `make reset-probe` | each reset assignment left out in turn, the reset check run on each copy (about 25 minutes) |
 | `make bench-checks` | every run of the top's bench with the white-box checks of `tb/dwh_tb_checks.sv` bound into the RTL (clock gates open in reset, reset synchronizer, transfer registers, multiplier operands, tile busy in reset) |
 | `make slvt`, `make gating`, `make power`, `make flat-timing` | our own target scripts |
 | `make check-floorplan` | floorplan and scan rules on both levels |
