@@ -69,4 +69,10 @@ idle checks pass and the bench runs fail:
 - top, ``cdc_pending_left_unknown`` (``pending`` of the command handshake in
   ``dwh_cdc``): on a scratch copy with the patch applied, seven of the top
   bench's ten runs failed and ``make reset-check`` ended with
-  ``reset check: dwh_top bench in four states failed``.
+  ``reset check: dwh_top bench in four states failed``. The top's faults
+  check then passed 4 of 4 (``signoff run --only faults``, 124 s, commit
+  169d469), on the sign-off's parasitics of both levels from ``make
+  signoff-parasitics`` (the top's took 3,817 s) and the flat timing and
+  power inputs that ``make flat-timing power`` built from them (259 s; flat
+  timing SS func setup +8.1 ps and hold +21.8 ps, power ratios 1.2% and
+  52.9%, as in record 23).

@@ -61,3 +61,5 @@ faults check with run_left_unknown (5 of 5),dwh_tile,28de77b,faults,,,,,,,,,24_r
 reset check with the top bench in four states too,dwh_top,0f42937,verify,,,,,,,,,24_reset_bench_runs.rst
 reset probe (205 reset assignments),dwh_top,0f42937,verify,,,,,,,,,24_reset_bench_runs.rst
 planted fault cdc_pending_left_unknown by hand,dwh_top,5d6f259,faults,,,,,,,,,24_reset_bench_runs.rst
+top faults check with cdc_pending_left_unknown (4 of 4),dwh_top,169d469,faults,,,,,,,,,24_reset_bench_runs.rst
+CI (.ci/run on a clean clone; 2532 s beside drc draws),dwh_top,8098a52,ci,,,,,,,,,18_top_drc_draws.rst

@@ -91,8 +91,9 @@ Closed:
   all and 80% of control) judges the top;
 - each of our own checks has a planted fault that the sign-off's faults
   check catches, at the tile (reset check, scan flush, SLVT, gating) and at
-  the top (floorplan, flat timing, power ratios), run alone (`runs/` records
-  21 and 24);
+  the top (floorplan, flat timing, power ratios, reset check), run alone
+  (`runs/` records 21 and 24; the faults checks passed 5 of 5 and 4 of 4
+  with the reset check's faults added);
 - `make handoff` builds the top's views into `build/handoff` and checks the
   SDC, the LEF against the netlist, the GDS and the Liberty views against
   flat timing at SS and FF (`runs/` records 20 and 22,
