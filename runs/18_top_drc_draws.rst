@@ -101,3 +101,33 @@ windows on this machine and layout::
 With seed 104 the five draws have read 1,416 windows, 45.3% of the die, with
 no violation. Each further draw adds fewer windows (272, 212, 166, 140), about
 0.8 of the one before.
+
+Seeds 105, 106 and 107
+----------------------
+
+Three more draws ran on the same layout, with 7 cores each, one at a time
+beside other work (the cut of the earlier windows, CI of commit 8098a52,
+which passed in 2,532 s, the reset probe, and the sign-off's parasitics
+checks of record 24). None found a violation::
+
+    seed 105   PASS  drc   3 of 3 items passed, 3619 s   721511 stock markers in 14 rules
+    seed 106   PASS  drc   3 of 3 items passed, 4032 s   706315 stock markers in 13 rules
+    seed 107   PASS  drc   3 of 3 items passed, 3845 s   728432 stock markers in 13 rules
+
+``scripts/drc_windows.py`` over all eight draws::
+
+    dwh_top_drc (seed default): 626 windows, 626 not read before, violations 0
+    cut_s101: 626 windows cut, 272 not read before; deck not run in this folder
+    cut_s102: 626 windows cut, 212 not read before; deck not run in this folder
+    cut_s103: 626 windows cut, 166 not read before; deck not run in this folder
+    dwh_top_drc_s104 (seed 104): 626 windows, 140 not read before, violations 0
+    dwh_top_drc_s105 (seed 105): 626 windows, 113 not read before, violations 0
+    dwh_top_drc_s106 (seed 106): 626 windows, 101 not read before, violations 0
+    dwh_top_drc_s107 (seed 107): 626 windows, 77 not read before, violations 0
+    union: 1707 of 3128 windows (54.6%), grid 68 x 46
+
+Eight draws have read 1,707 windows, 54.6% of the die, with no violation of
+a rule beyond the stock ones. The command's lines are in the sign-off
+excerpts (drc draws). The other 1,421 windows have had no rule check. The
+new windows a draw adds keep falling (77 for seed 107), so reading most of
+the rest by draws would take many more hours.

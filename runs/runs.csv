@@ -63,3 +63,6 @@ reset probe (205 reset assignments),dwh_top,0f42937,verify,,,,,,,,,24_reset_benc
 planted fault cdc_pending_left_unknown by hand,dwh_top,5d6f259,faults,,,,,,,,,24_reset_bench_runs.rst
 top faults check with cdc_pending_left_unknown (4 of 4),dwh_top,169d469,faults,,,,,,,,,24_reset_bench_runs.rst
 CI (.ci/run on a clean clone; 2532 s beside drc draws),dwh_top,8098a52,ci,,,,,,,,,18_top_drc_draws.rst
+drc draw seed 105,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
+drc draw seed 106,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
+drc draw seed 107,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst

@@ -139,10 +139,10 @@ Open:
   that no bench makes may remain (`runs/` record 24). The release run of
   28eec3c ran the reset check before the bench runs were added;
 - the sign-off's drc reads a sample of 626 of the top's 3,128 windows a
-  draw. The default draw and seeds 101 to 104 read 1,416 windows together
-  (45.3% of the die) and found no violation (`runs/` record 18); the other
-  54.7% has no rule check yet. Each further draw adds about 0.8 times the
-  new windows of the one before (140 for seed 104);
+  draw. The default draw and seeds 101 to 107 read 1,707 windows together
+  (54.6% of the die) and found no violation of a rule beyond the stock ones
+  (`runs/` record 18, sign-off excerpts); the other 45.4% has no rule check
+  yet. Each further draw adds fewer new windows (77 for seed 107);
 - the tile's rtl check rests 437 of its 12,205 compare points on 20,000
   random cycles rather than a proof (record 23).
 
