@@ -131,3 +131,6 @@ a rule beyond the stock ones. The command's lines are in the sign-off
 excerpts (drc draws). The other 1,421 windows have had no rule check. The
 new windows a draw adds keep falling (77 for seed 107), so reading most of
 the rest by draws would take many more hours.
+
+CI of the commit that recorded these draws (e9793df), on a clean clone with an
+empty home folder, passed in 1,802 s with no other run beside it.

@@ -66,3 +66,4 @@ CI (.ci/run on a clean clone; 2532 s beside drc draws),dwh_top,8098a52,ci,,,,,,,
 drc draw seed 105,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
 drc draw seed 106,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
 drc draw seed 107,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
+CI (.ci/run on a clean clone; 1802 s),dwh_top,e9793df,ci,,,,,,,,,18_top_drc_draws.rst
