@@ -5,7 +5,7 @@ SIM_THREADS ?= 4
 # $(call simulate_rtl,test,log)
 define simulate_rtl
 	@mkdir -p $(dir $(2))
-	poppy sim -f rtl/files.f tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv -f tb/bench.f \
+	poppy sim -f $(TOP_FILES_F) tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv -f $(TOP_BENCH_F) \
 	  --top dwh_tb --threads $(SIM_THREADS) +test=$(1) > $(2) 2>&1
 endef
 
@@ -19,7 +19,7 @@ define simulate_activity
 	@mkdir -p $(dir $(3))
 	begin=$$(sed -n 's/^begin_ps //p' $(2)); end=$$(sed -n 's/^end_ps //p' $(2)); \
 	[ -n "$$begin" ] && [ -n "$$end" ] || { echo "$(2): no begin_ps and end_ps" >&2; exit 1; }; \
-	poppy sim -f rtl/files.f tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv -f tb/bench.f \
+	poppy sim -f $(TOP_FILES_F) tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv -f $(TOP_BENCH_F) \
 	  --top dwh_tb --threads $(SIM_THREADS) +test=$(1) +vcd_arrays \
 	  --activity $(3) --activity-scope dwh_tb.dut --activity-from $$begin -timeout $$end \
 	  --status $(3).status --status-ended > $(4) 2>&1; \

@@ -12,6 +12,9 @@ LAYOUT_ROUTABILITY_HOOK := tools/hooks/routability.tcl
 # Repair rounds on a routed database, each routed and extracted again, are the tool's own.
 LAYOUT_ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 
+# Changed points of a functional ECO, found and proved by the equivalence checker
+ECO_POINTS := python3 tools/eco_points.py
+
 # Synthesis
 # The leakage price keeps the SLVT share near a quarter of the cells, below the
 # limit of 35%, at a cost of about 5% in area (0.04, the default, gave 54%).

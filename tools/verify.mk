@@ -4,6 +4,12 @@
 TILE_VERIFY := $(TILE_DIR)/verify
 TOP_VERIFY  := $(TOP_DIR)/verify
 
+# The top's file list, bench list and design description; a patched copy of
+# the sources names its own.
+TOP_FILES_F     ?= rtl/files.f
+TOP_BENCH_F     ?= tb/bench.f
+TOP_DESIGN_JSON ?= design.json
+
 .PHONY: equiv-tile equiv-tile-synth equiv-top equiv-top-synth scan-tile scan-top reset-check bench-checks
 
 # Netlists for the checks
@@ -111,12 +117,13 @@ scan-tile: $(SCAN_TILE_NETLIST) $(VERIFY_CELLS)/models.f
 	  +scan_report=$(TILE_DIR)/reports/scan_chains.txt +scan_flops=$$(grep -c '^ *SDFH' $(SCAN_TILE_NETLIST)),scan flush: all 4 chains pass)
 
 # The top runs with the tile's routed netlist in each tile slot, so the tiles'
-# chains are flushed as segments of the top's.
+# chains are flushed as segments of the top's. Spare flops (spare_*) belong to
+# no chain and are left out of the count.
 scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(VERIFY_CELLS)/models.f
 	$(call simulate,dwh_top_scan_tb,$(TOP_VERIFY)/scan.log,-nospecify -f $(VERIFY_CELLS)/models.f \
 	  $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tb/models/fakeram_256x128.sv tb/scan/scan_flush.sv tb/scan/dwh_top_scan_tb.sv \
 	  +scan_report=$(TOP_DIR)/reports/scan_chains.txt +segment_report=$(TILE_DIR)/reports/scan_chains.txt \
-	  +scan_flops=$$(( $$(grep -c '^ *SDFH' $(SCAN_TOP_NETLIST)) + \
+	  +scan_flops=$$(( $$(grep '^ *SDFH' $(SCAN_TOP_NETLIST) | grep -vc ' spare_') + \
 	    $$(grep -c '^ *dwh_tile ' $(SCAN_TOP_NETLIST)) * $$(grep -c '^ *SDFH' $(SCAN_TILE_NETLIST)) )),scan flush: all 16 chains pass)
 
 # Reset check
@@ -127,6 +134,7 @@ scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(VERIFY_CELLS)/models.f
 # left out of reset fails once traffic carries its unknown to a port.
 RESET_TILE_RTL ?= $(TILE_RTL)
 RESET_TOP_RTL  ?= $(TOP_RTL)
+TOP_RESET_TB   ?= tb/reset/dwh_top_reset_tb.sv
 RESET_BENCH_DIR ?= $(TILE_VERIFY)/reset_bench
 RESET_TOP_BENCH_DIR ?= $(TOP_VERIFY)/reset_bench
 TILE_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dwh_tile.json'))['bench']['files']))")
@@ -135,7 +143,7 @@ reset-check:
 	$(call simulate,dwh_tile_reset_tb,$(TILE_VERIFY)/reset.log,tb/models/ICGx1_ASAP7_75t_R.sv \
 	  $(RESET_TILE_RTL) tb/reset/dwh_tile_reset_tb.sv,reset check: dwh_tile outputs known)
 	$(call simulate,dwh_top_reset_tb,$(TOP_VERIFY)/reset.log,tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
-	  $(RESET_TOP_RTL) tb/reset/dwh_top_reset_tb.sv,reset check: dwh_top outputs known)
+	  $(RESET_TOP_RTL) $(TOP_RESET_TB),reset check: dwh_top outputs known)
 	@mkdir -p $(RESET_BENCH_DIR)
 	@runs=0; failed=0; \
 	for plusargs in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('designs/dwh_tile.json'))['bench']['plusargs']))"); do \
@@ -151,10 +159,10 @@ reset-check:
 	echo "reset check: dwh_tile bench in four states, $$runs runs pass"
 	@mkdir -p $(RESET_TOP_BENCH_DIR)
 	@runs=0; failed=0; \
-	for plusargs in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	for plusargs in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(TOP_DESIGN_JSON)'))['bench']['plusargs']))"); do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ',=' '__'); log=$(RESET_TOP_BENCH_DIR)/$$name.log; runs=$$((runs + 1)); \
 	  timeout $(SIM_TIMEOUT_S) poppy sim --threads $(THREADS) --seed $(SIM_SEED) --top dwh_tb \
-	    tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv $(RESET_TOP_RTL) -f tb/bench.f \
+	    tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv $(RESET_TOP_RTL) -f $(TOP_BENCH_F) \
 	    $$(echo "$$plusargs" | tr ',' ' ') > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
 	    echo "reset check: top bench $$name in four states: FAIL, exit $$status, see $$log"; grep -m 3 '^BENCH FAIL' $$log; failed=1; \
@@ -169,14 +177,15 @@ reset-check:
 # into the design. The sign-off runs the bench without that file, because it
 # takes no bench that reaches inside the design.
 BENCH_CHECKS_DIR ?= $(TOP_VERIFY)/checks
+TOP_BENCH_CHECKS ?= tb/dwh_tb_checks.sv
 
 bench-checks:
 	@mkdir -p $(BENCH_CHECKS_DIR)
 	@failed=0; \
-	for plusargs in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	for plusargs in $$(python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(TOP_DESIGN_JSON)'))['bench']['plusargs']))"); do \
 	  name=$$(echo "$$plusargs" | tr -d '+'); log=$(BENCH_CHECKS_DIR)/$$name.log; \
 	  timeout $(SIM_TIMEOUT_S) poppy sim --threads $(THREADS) --seed $(SIM_SEED) --top dwh_tb \
-	    -f rtl/files.f tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv -f tb/bench.f tb/dwh_tb_checks.sv \
+	    -f $(TOP_FILES_F) tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv -f $(TOP_BENCH_F) $(TOP_BENCH_CHECKS) \
 	    $$(echo "$$plusargs" | tr ',' ' ') > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
 	    echo "bench-checks $$name: FAIL, exit $$status, see $$log"; grep -m 5 '^BENCH FAIL' $$log; failed=1; \
