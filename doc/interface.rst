@@ -233,11 +233,55 @@ cycles. A refusal known from the address phase (size, ``PENDING``,
      - RO
      - 0
      - contributions written by the last compute phase, at the last snapshot
+   * - 0x038
+     - ``SATURATED``
+     - RO
+     - 0
+     - [15:0] reals that the drain port sent saturated since the start of
+       the current or last drain phase, at the last snapshot (release 1.1)
 
 Counts above the stated ranges (``FILL_COUNT`` up to 4,095, ``DRAIN_COUNT``
 up to 2,047) are not refused and follow the address wrap. A snapshot reports
 the last compute phase that has ended. ``CYCLES`` is 0 after a compute phase
 that wrote nothing.
+
+Saturation count
+~~~~~~~~~~~~~~~~
+
+``SATURATED`` is new in release 1.1. A real is sent saturated when its
+accumulator value lies above 32,767 or below -32,768 in units of 2^-12, so
+that the drain clips it to 0x7FFF or 0x8000. A value of exactly 32,767 or
+-32,768 fits and does not count. The core counts the clipped reals of each
+beat as the drain produces the beat, which is at most two beats ahead of the
+port, and clears the count when a drain phase starts, also one with a count
+of zero. Once the phase has ended, the count equals the reals that the port
+sent saturated, and it holds until the next drain starts. A write to
+``SNAP`` copies it together with ``CYCLES`` and ``CONTRIB``, and
+``SATURATED`` reads that copy. The largest drain that the registers accept,
+2,047 site-slices or 49,128 reals, fits in 16 bits. A larger count would
+wrap modulo 65,536. Because a drain zeroes each word that it reads, a drain
+of more than 1,024 site-slices reads zeros after its first 1,024, so one
+drain clips at most 24,576 reals and bit 15 always reads 0.
+
+For example, a drain of one site-slice whose 24 reals hold one value of
+0x08000 (above 32,767) and one of 0xF7FFF (below -32,768) returns 2 after the
+phase has ended and a snapshot has returned. Cases where requests meet:
+
+- A snapshot taken while a drain runs counts every beat that the port
+  transferred up to the last ``clk`` edge before the first one after the
+  ``SNAP`` request rises, and at most the two beats after those. The request
+  rises at the ``hclk`` edge after the one that ends the ``SNAP`` write, and
+  the core takes the snapshot at the third ``clk`` edge after it.
+- A drain written while another drain runs waits with ``PENDING`` set. Until
+  it starts, snapshots report the running drain, and after the running drain
+  has ended, its final count. The count starts again from 0 when the waiting
+  drain starts.
+- A core reset alone clears the count and the core's copy. ``SATURATED``
+  keeps the value of the last snapshot until the next snapshot returns,
+  which reports 0 unless a drain has run since the reset.
+- A fabric reset alone sets ``SATURATED`` to 0 from the first ``hclk`` cycle
+  after ``ahb_hresetn`` rises. The core's count is kept, and the next
+  snapshot returns it.
 
 Reads of ``CMD`` and ``SNAP`` return 0. A write to a read-only register, an
 access to an address not in the table, a write of ``SLICES`` outside 8 to 16

@@ -547,6 +547,23 @@ Beat ``j`` holds complex values ``4j`` to ``4j+3``, so each beat mixes two
 accumulator lanes. The bank writes zero to the word in the cycle after reading
 it, so a word is read once and then free for the next compute.
 
+Release 1.1 adds the saturation count for ``SATURATED``. When the drain
+produces a beat, the eight clipped flags of its reals are loaded into
+``made_clipped``. The next cycle counts them, 0 to 8, and the one after adds
+the count to a 4-bit lower part, whose carry is registered and then
+increments a 12-bit upper part. The count leaves the core as the 17 bits
+{upper, carry, lower}, and the fabric side sums them when ``SATURATED`` is
+read, where a read has a whole ``hclk`` cycle. Counting at production keeps
+``drain_ready`` out of the count, whose port budget leaves no room for it,
+at the price of a count that leads the port by the beats in the skid and
+output registers while a drain runs. The last beat is produced at least
+two cycles before ``busy`` falls, so its count lands while the drain's
+control clock still runs. The count sits beside ``CYCLES`` and
+``CONTRIB`` in the snapshot path: the core's copy loads on the same snapshot
+handshake, and the fabric's copy on the same acknowledge, so the three
+registers always come from one snapshot. The change was made as a
+functional ECO on release 1.0's routed top (section Release 1.1).
+
 Throughput
 ----------
 
