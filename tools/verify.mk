@@ -194,3 +194,6 @@ bench-checks:
 	  fi; \
 	done; \
 	exit $$failed
+
+# Mutants of an ECO's new logic (scripts/eco_mutants.py), one simulation each
+ECO_MUTANTS_SIM := poppy sim --threads 2 --seed $(SIM_SEED) --top dwh_tb
