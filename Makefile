@@ -75,6 +75,7 @@ $(TOP_SYNTH)/inputs.sha: $(TOP_RTL) $(TOP_SDC) constraints/dwh_top.common.sdc to
 
 include flow/tile.mk
 -include flow/top.mk
+include flow/eco1.mk
 include flow/metrics.mk
 include flow/ci.mk
 include flow/signoff.mk

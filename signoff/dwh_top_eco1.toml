@@ -1,0 +1,90 @@
+# Release 1.1: the SATURATED register as a functional ECO on release 1.0's
+# final top (flow/eco1.mk). The tile is release 1.0's.
+include = ["signoff/dwh_top_eco1.limits.toml", "signoff/dwh_top.bumps.toml", "signoff/dwh_top_eco1.faults.toml"]
+design = "build/dwh_top_eco1/src/design.json"
+
+# The top takes about three times the tile's time at sign-off
+patience = 3
+
+[files]
+synth = "build/dwh_top_eco1/synth/dwh_top.v"
+def = "build/dwh_top_eco1/final.def"
+gds = "build/dwh_top_eco1/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "dwh_tile"
+lef = "build/dwh_tile/abstract/dwh_tile.lef"
+gds = "build/dwh_tile/final.gds"
+lib = { slow = "build/dwh_tile/abstract/dwh_tile_SS.lib", typical = "build/dwh_tile/abstract/dwh_tile_TT.lib", fast = "build/dwh_tile/abstract/dwh_tile_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dwh_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dwh_top.shift.sdc"]
+
+# The ECO against release 1.0's final layout. Only what the change needs may
+# differ: the 20 changed register and clock gate pins with the cones copied
+# in front of them, the 60 new scan flops on existing gated clock nets, the
+# gates left without a load and removed, the spare cells and the fill that
+# made room for both.
+[frozen]
+start = "build/dwh_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco1_*"]
+reason = "release 1.1's ECO cells, flops and spares, and the fill moved for them"
+
+[[inserted]]
+hold = { scan_en = 0, "dwh_tile/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, after synthesis; the tiles' scan inputs, rewired by the stitch, are held at 0 as in the RTL, and the tile's own equivalence shows they reach only its scan outputs while scan_en is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]",
+         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave ignores burst type and protection, serves SEQ and NONSEQ alike, and no register is wider than 16 bits (interface specification, Registers)"
+
+# Crossings between clk and hclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous and enters through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack", "u_cdc.core_reset_level", "u_cdc.phase_level", "u_cdc.snap_ack"]
+reason = "core acknowledges, reset-or-clearing and phase levels, synchronized into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.snap_request"]
+gated_by = ["ctl_rst_n"]
+reason = "command and snapshot requests, synchronized into clk; the core's own synchronous reset clears the stages"
+
+# ahb_hresetn is the hclk domain's synchronous reset and is timed like the AHB
+# inputs. Only its path into the core's synchronizer crosses.
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_hresetn"]
+to = ["u_cdc.u_sync_requests.stage1"]
+gated_by = ["ctl_rst_n"]
+reason = "the fabric's reset state, synchronized into clk as a level; the core's own synchronous reset clears the stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.core_cmd_code", "u_cdc.core_fill_base", "u_cdc.core_fill_count", "u_cdc.core_link_count", "u_cdc.core_tile_mask", "u_cdc.core_slices", "u_cdc.core_drain_base", "u_cdc.core_drain_count"]
+reason = "transfer registers, held from the CMD write until the acknowledge returns low and sampled by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snap_cycles", "u_cdc.snap_contrib", "u_cdc.snap_saturated"]
+reason = "counter snapshot with the saturation count, held while the snapshot acknowledge is high and copied by the fabric on the synchronized acknowledge"
