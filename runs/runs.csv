@@ -67,3 +67,17 @@ drc draw seed 105,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
 drc draw seed 106,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
 drc draw seed 107,dwh_top,394a7e2,drc,,,,,0,,,305697,18_top_drc_draws.rst
 CI (.ci/run on a clean clone; 1802 s),dwh_top,e9793df,ci,,,,,,,,,18_top_drc_draws.rst
+release 1.0 rebuilt on a new machine (DEFs hashed),dwh_top,6d7680f,layout,5.7,0,8.2,,0,109172,16703,305697,25_release_1_1_eco.rst
+tile drc draw default,dwh_tile,6d7680f,drc,,,,,0,,,4592.8,25_release_1_1_eco.rst
+tile drc draw seed 1,dwh_tile,6d7680f,drc,,,,,0,,,4592.8,25_release_1_1_eco.rst
+tile drc draw seed 2,dwh_tile,6d7680f,drc,,,,,0,,,4592.8,25_release_1_1_eco.rst
+tile drc draw seed 3,dwh_tile,6d7680f,drc,,,,,0,,,4592.8,25_release_1_1_eco.rst
+tile drc draw seed 4,dwh_tile,6d7680f,drc,,,,,0,,,4592.8,25_release_1_1_eco.rst
+tile drc draw seed 5 (stopped once all 49 windows were read),dwh_tile,6d7680f,drc,,,,,,,,4592.8,25_release_1_1_eco.rst
+ECO run 1 (cones copied whole),dwh_top_eco1,8e1e71f,eco,-321.2,,-4.4,,0,,,305697,25_release_1_1_eco.rst
+ECO run 2 (cones stop at layout nets of the same function),dwh_top_eco1,8e1e71f,eco,-205.6,,1.0,,0,,,305697,25_release_1_1_eco.rst
+ECO run 3 (registered carry; correction in the core),dwh_top_eco1,8e1e71f,eco,-360.8,,2.9,,0,,,305697,25_release_1_1_eco.rst
+ECO run 4 (post-route repair rounds; stopped on fill overlaps),dwh_top_eco1,8e1e71f,eco,,,,,,,,305697,25_release_1_1_eco.rst
+ECO run 5 (hold repair before the route; stopped),dwh_top_eco1,8e1e71f,eco,,,,,,,,305697,25_release_1_1_eco.rst
+ECO run 6 (count at production),dwh_top_eco1,8e1e71f,eco,-48.1,,5.4,,0,,,305697,25_release_1_1_eco.rst
+ECO run 7 (start nets held; nearest register copies),dwh_top_eco1,1c5b609,eco,-64.8,,7.5,,0,,,305697,25_release_1_1_eco.rst

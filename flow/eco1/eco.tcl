@@ -244,32 +244,36 @@ foreach inst $new_insts {
   dict set is_new [$inst getName] 1
 }
 
-set anchors [dict create]
-set neighbours [dict create]
-foreach inst $new_insts {
-  set name [$inst getName]
-  set points {}
-  set others {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst} continue
-      if {[dict exists $is_new [$other_inst getName]]} {
-        lappend others [$other_inst getName]
-      } elseif {[$other isOutputSignal] || [$iterm isOutputSignal]} {
-        lappend points [inst_center $other_inst]
+proc collect_anchors {} {
+  global new_insts is_new anchors neighbours
+  set anchors [dict create]
+  set neighbours [dict create]
+  foreach inst $new_insts {
+    set name [$inst getName]
+    set points {}
+    set others {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[dict exists $is_new [$other_inst getName]]} {
+          lappend others [$other_inst getName]
+        } elseif {[$other isOutputSignal] || [$iterm isOutputSignal]} {
+          lappend points [inst_center $other_inst]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
       }
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-    }
+    dict set anchors $name $points
+    dict set neighbours $name $others
   }
-  dict set anchors $name $points
-  dict set neighbours $name $others
 }
+collect_anchors
 
 set all_points {}
 dict for {name points} $anchors {
@@ -289,16 +293,24 @@ set place [dict create]
 dict for {name points} $anchors {
   dict set place $name [expr {[llength $points] ? [mean_of $points] : $centre}]
 }
-for {set round 0} {$round < 20} {incr round} {
-  set next [dict create]
-  dict for {name points} $anchors {
-    foreach other [dict get $neighbours $name] {
-      lappend points [dict get $place $other]
+proc spread {fixed} {
+  global anchors neighbours place
+  for {set round 0} {$round < 20} {incr round} {
+    set next [dict create]
+    dict for {name points} $anchors {
+      if {[dict exists $fixed $name]} {
+        dict set next $name [dict get $place $name]
+        continue
+      }
+      foreach other [dict get $neighbours $name] {
+        lappend points [dict get $place $other]
+      }
+      dict set next $name [expr {[llength $points] ? [mean_of $points] : [dict get $place $name]}]
     }
-    dict set next $name [expr {[llength $points] ? [mean_of $points] : [dict get $place $name]}]
+    set place $next
   }
-  set place $next
 }
+spread [dict create]
 
 # Nearest copies
 # A cone input on a register with buffered copies, such as a reset, takes the
@@ -337,6 +349,43 @@ foreach choice $copy_choices {
 }
 puts "eco: $copies_taken cone inputs moved to nearer copies of their register"
 
+# Split loads
+# Where new cells read a start net at two pins or more, one new buffer beside
+# them takes those pins, so the start net gains one pin and its own timing
+# barely moves. The start nets stay held in the repair below, and the new
+# nets behind these buffers are the repair's to mend.
+set split_loads [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {![dict exists $start_nets [$net getName]]} continue
+    dict lappend split_loads [$net getName] $iterm
+  }
+}
+set splits 0
+dict for {net_name iterms} $split_loads {
+  if {[llength $iterms] < 2} continue
+  set net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${prefix}split_$splits"]
+  set split_net [odb::dbNet_create $block "${prefix}split_${splits}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  touch $net
+  touch $split_net
+  set points {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $split_net
+    lappend points [dict get $place [[$iterm getInst] getName]]
+  }
+  dict set place [$buffer getName] [mean_of $points]
+  dict set is_new [$buffer getName] 1
+  lappend new_insts $buffer
+  incr splits
+}
+puts "eco: $splits start nets split for their new loads"
+
 # Clocks of the new registers
 # Each takes the leaf net of the nearest register behind the same clock gate,
 # so the tree keeps its buffers and only gains a sink.
@@ -366,6 +415,7 @@ proc gate_sinks {gate} {
 
 set gate_sink_cache [dict create]
 set clock_report {}
+set fixed_registers [dict create]
 foreach entry $eco_registers {
   lassign $entry name full_name master data_ref gate
   set full_name [db_name $full_name]
@@ -397,12 +447,17 @@ foreach entry $eco_registers {
     }
   }
   lassign $best distance neighbour leaf
-  # The register sits by its clock neighbour, between it and its data.
-  lassign [inst_center $neighbour] nx ny
-  dict set place $full_name [list [expr {($nx + $x) / 2.0}] [expr {($ny + $y) / 2.0}]]
+  # The register sits by its clock neighbour, whose leaf and reset branch
+  # reach it there, and the gates in front of it spread between it and
+  # their inputs.
+  dict set place $full_name [inst_center $neighbour]
+  dict set fixed_registers $full_name 1
   connect [dict get $new_register_insts $name] CLK $leaf
   lappend clock_report [format "%-40s %-34s leaf %s (%s)" $full_name $gate [$leaf getName] [$neighbour getName]]
 }
+
+collect_anchors
+spread $fixed_registers
 
 # Scan
 # The new registers of a clock gate go into one chain as a group, after the

@@ -1,0 +1,95 @@
+Release 1.1: the SATURATED register as a functional ECO
+=======================================================
+
+Release 1.1 adds ``SATURATED`` (interface specification, Saturation count)
+as a change to release 1.0's routed top, not as a new layout. The RTL,
+model and bench changes are patches in ``eco/``, applied to a copy of the
+sources in ``build/dwh_top_eco1/src``, so ``make signoff`` still builds
+release 1.0 from the released files. The tile does not change.
+
+Release 1.0 rebuilt here
+------------------------
+
+This machine started with no build folder. ``make gds-tile abstract-tile``
+and ``make gds-top`` at 8 threads rebuilt both levels from commit 6d7680f in
+38 minutes (beside a synthesis and two equivalence runs). The flow's final
+report gives the figures of the records, and the DEFs hash to::
+
+    d76cfce96a1e1a3ecd4d96cd3ed6e1345b872238544cf2dd1a7cd3ae38f48d9a  build/dwh_top/final.def
+    a9e9aaece1a678191548e37a76654ebc199c858feb6d18a24e16e5500666e12d  build/dwh_tile/final.def
+
+    cells 109172, setup_ss_worst_slack_ps 5.7, hold_ff_worst_slack_ps 8.2,
+    router_violations 0
+
+The earlier records kept no hash, so "byte for byte" with the release run of
+record 23 rests on those runs' own comparison; these two hashes are what the
+release run of 1.1 compares against.
+
+How the ECO is made
+-------------------
+
+1. ``scripts/eco_sources.py`` copies ``rtl/``, ``tb/``, ``model/`` and
+   ``design.json`` and applies the three patches.
+2. The patched RTL is synthesized with the release's synthesis script.
+3. ``tools/eco_points.py`` pairs the patched netlist with release 1.0's final
+   netlist register by register. Registers that only the patch has are new.
+   Each compare point that differs is held constant on both sides and the
+   search runs again, until a full run proves the rest equal. On the final
+   patch it finds 63 new registers and 20 changed pins: the D pins of
+   ``ahb_hrdata[15:0]``, ``ahb_hresp``, ``ahb_hreadyout`` and
+   ``dp_error_first`` (0x038 is now mapped) and the enable of the read
+   clock gate, in four rounds and 44 s.
+4. ``scripts/eco_cones.py`` walks back from each of those pins and from each
+   new register's D to registers, blocks and ports, and stops early where
+   the layout already has a net of the same function. Functions are compared
+   by simulating both netlists over 4,096 random patterns on the shared
+   edge; a net that is nearly constant under random patterns is never
+   matched, and the equivalence checks of the result are what proves the
+   matches. Without this step the copy took 842 cells and tapped the banks'
+   ``drain_data`` registers directly, 30 um from the drain.
+5. ``flow/eco1/eco.tcl`` copies the cones into release 1.0's final database,
+   removes the gates left without a load, places the new cells with every
+   start cell fixed, stitches the new flops, clocks them, adds the spares,
+   repairs the new logic, routes incrementally, puts back the fill and
+   writes the database and DEF. ``make eco1`` then writes GDS and the
+   picture.
+
+Runs of the ECO stage
+---------------------
+
+Each run below is a full ``make eco1-layout`` from release 1.0's final
+database, about 15 minutes at 8 threads.
+
+=== ======================================================= ======== ======== ==========
+run change                                                  setup SS hold FF  result
+=== ======================================================= ======== ======== ==========
+1   cones copied whole, count at the port, 16-bit adder     -321.2   -4.4     bank flops driving 35 fF across the die
+2   cones stop at layout nets of the same function          -205.6   +1.0     16-bit adder of 16 levels
+3   count split, registered carry, corrected when read      -360.8   +2.9     correction is an 8-bit incrementer into the snapshot
+4   correction moved to the fabric side, post-route repair  \-       \-       repair moved start cells; fill put back over them; stopped
+5   repair before the route with start cells held           \-       \-       hold repair on estimates added 4,845 buffers; stopped
+6   count at production, no hold repair before the route    -48.1    +5.4     repair buffered the core reset's tree; a release path 48 ps late
+7   start nets held too; cone inputs on the nearest copy     see below
+=== ======================================================= ======== ======== ==========
+
+Before the ECO, release 1.0's final database reads setup +5.7 ps at SS and
+hold +8.2 ps at FF in the stage's own extraction.
+
+The first three runs show the same cause: the cones come from a synthesis
+that met no timing of its own (its worst slack is -120 ps, and the release
+relies on the layout's repairs after placement), so a copied cone carries
+weak cells and deep logic. The count was therefore restructured in the patch
+(specification, Drain): the clipped flags of a beat are registered as it is
+produced, counted the next cycle and added the cycle after into a 4-bit
+lower part whose carry is registered, and the 17 bits are summed on the
+fabric side when read. Counting at production keeps ``drain_ready``, whose
+port budget left the output stage's own paths with a few ps, out of the
+count; a snapshot taken while a drain runs may therefore count up to two
+beats that the port has not sent yet, which the specification states and
+the bench checks as a range.
+
+Repair after the route (the release's repair hook) repairs the whole top:
+on run 4 it added 755 ties behind the spares' shared ties and moved start
+cells by up to 0.1 um, so it is off for the ECO (``ECO1_REPAIR_ROUNDS``
+= 0), the spares have a tie each, and the repair runs before the route with
+the start cells, and from run 7 the start nets, held.

@@ -114,6 +114,45 @@ Closed:
 - CI routes both levels, repairs the top and holds the results to
   `signoff/pending`.
 
+Release 1.1 (in progress, `runs/` record 25):
+
+- `SATURATED` (0x038), the count of reals that the drain clipped, is
+  specified in the interface specification (Saturation count) and the plan
+  (Drain), and made as patches in `eco/` to a copy of the sources; the
+  released RTL, bench and rules are unchanged, and release 1.0 rebuilt here
+  from 6d7680f with the records' figures (record 25 holds the DEFs' hashes);
+- with the patches applied, all 11 runs of the top's bench pass (the new
+  `+test=saturation` among them), and `make eco1-mutants` kills 31 of the 34
+  mutants of the new lines; three are listed as equivalent with their
+  reasons, and the two carry mutants below survive;
+- `make eco1` makes the ECO as a scripted stage on release 1.0's final
+  database (changed points proved by the equivalence checker, cones copied,
+  dead gates removed, new cells placed with every start cell fixed, new
+  flops stitched and clocked from their own clock gates, 275 spares with
+  their ties, incremental route, fill) and writes GDS;
+- the tile's drc draws (default and seeds 1 to 4) read all 49 of its windows
+  with no violation (sign-off excerpts).
+
+Open for release 1.1:
+
+- the ECO stage does not yet close timing: the last run before this commit
+  left the snapshot copy of the count 65 ps late, on the core reset's
+  branch that the new gates loaded (record 25); the sign-off of
+  `dwh_top_eco1`, our checks on its database, `make eco1-handoff` and the
+  clean release run have not run, so release 1.1 is not tagged;
+- two mutants of the new logic survive: the start of a drain keeping the
+  registered carry, and the fabric side's sum leaving the carry out. Both
+  need a drain whose last beat carries the lower part past 15 and no stall
+  after it, which no run makes yet;
+- two of the new registers, the clipped flags and the beat count, are not
+  found by the reset check when their reset is left out, because their
+  unknown stops the drain's clock in four-state runs; neither the reset
+  check nor the record shows them loaded before use;
+- a make signoff of 28eec3c takes about four hours on this kind of machine
+  (15 cores, 48 GB, 8 threads): 14,411 s in record 23, of which the top's
+  sign-off alone took 204 minutes in record 17; the wall time of each of the
+  top's checks in the release run was not kept.
+
 Open:
 
 - six mutants survive at the top and three in the tile, in the sign-off's
