@@ -1104,3 +1104,34 @@ the freeze:
    * - ``dwh_top``
      - 677.16 x 451.44 um (305,697 um2), with the keep-out of 90.45 x
        90.45 um at the north-east corner
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``SATURATED`` (section Drain, and the interface
+specification, Saturation count) as a functional ECO on release 1.0's final
+routed top. The tile, the pins, the outline, the power grid and the places
+of the tiles, SRAMs and every other start cell stay as they are. The RTL,
+model and bench changes are patches in ``eco/``, applied to a copy of the
+sources, so ``make signoff`` still builds release 1.0.
+
+The ECO stage takes the patched RTL's synthesis and release 1.0's final
+netlist, finds the registers and clock gates whose next state differs with
+the equivalence checker, and copies the fan-in cones of those pins and of
+the new registers into the final database. A cone stops at registers,
+blocks and ports, and earlier wherever the layout already holds a net of the
+same function. Gates left without a load are removed. The new cells are
+placed on free sites near the cells they connect to, with every start cell
+fixed, and repaired with every start cell and net held. Where new cells read
+a start net at several pins, one new buffer takes them, so the start net
+gains one pin. Each new flop is a scan flop clocked from the nearest leaf of
+its own clock gate, and the new flops of a gate join one chain next to a
+chain register of that gate. Spare gates (inverters, NAND2, NOR2, XOR2, AO22
+for a multiplexer, AOI21, OAI21 and scan flops), each with its own tie cell,
+sit beside the register file, the sequencer, the crossings, the drain and
+the fill, about 0.5% of the top's cells. The touched nets are routed again
+incrementally, and the fill taken out for the new cells goes back wherever
+no new cell stands. The sign-off configuration of the ECO freezes ports,
+pins, pin order, outline, placement and clock tree against release 1.0's
+final layout, with the ECO's cells, flops, spares and fill listed as the
+only changes.

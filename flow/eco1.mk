@@ -169,3 +169,14 @@ eco1-signoff: eco1 eco1-parasitics
 	$(MAKE) eco1-checks
 
 endif
+
+# The frozen check's list of what the ECO may change, from the stage's record
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1_DIR)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --cells $(ECO1_DIR)/reports/eco1_cells.txt --start $(TOP_DIR)/final.def \
+	  --flop-groups 'u_cdc.snap_saturated*' 'u_cdc.fabric_saturated*' 'u_drain.made_*' 'u_drain.saturated_*' \
+	  --out signoff/dwh_top_eco1.frozen.toml
+
+# Picture of release 1.1 for the README, scaled down from the layout picture
+doc/images/dwh_top_eco1.png: $(ECO1_DIR)/final.png
+	convert $< -resize 1400x $@

@@ -218,6 +218,39 @@ def main():
         layout_instances, layout_inputs = read_netlist(args.layout_netlist)
         layout = Signatures(layout_instances, layout_inputs, directions, functions, {"scan_en": 0})
         reuse = layout_index(layout)
+
+        # Nets of the layout's old cones in front of the changed pins compute
+        # the old functions, which may differ from the new ones on patterns so
+        # rare that random ones never meet them (the decode of 0x038, say).
+        # They are never reused.
+        layout_by_base = {}
+        for name, (master, pins) in layout_instances.items():
+            layout_by_base.setdefault(name.split("$")[0], name)
+        stale = set()
+        stack = []
+        for point in points["changed_points"]:
+            instance, _, kind = point.rpartition(":")
+            layout_name = layout_by_base.get(instance.split("$")[0])
+            if layout_name is None:
+                fail(f"point {point} names no instance of the layout's netlist")
+            master, pins = layout_instances[layout_name]
+            stack.append(pins["D"] if SEQUENTIAL.match(master) else pins["ENA"])
+        while stack:
+            net = stack.pop()
+            if net in stale or net not in layout.driver:
+                continue
+            driver_name, _ = layout.driver[net]
+            driver_master, driver_pins = layout_instances[driver_name]
+            if SEQUENTIAL.match(driver_master) or CLOCK_GATE.match(driver_master) or \
+                    not driver_master.endswith(("_R", "_L", "_SL")):
+                continue
+            stale.add(net)
+            stack.extend(n for p, n in driver_pins.items() if directions[driver_master].get(p) == "input")
+        for value in list(reuse):
+            reuse[value] = [net for net in reuse[value] if net not in stale]
+            if not reuse[value]:
+                del reuse[value]
+        print(f"eco cones: {len(stale)} nets of the old cones are not reused")
         patched = Signatures(instances, inputs, directions, functions, {"scan_en": 0})
         print(f"eco cones: {len(reuse)} distinct functions among the layout's nets")
     reused = {}
@@ -238,7 +271,8 @@ def main():
             # Buffered copies of a register's output in the layout, such as a
             # reset tree's branches, from which the stage takes the nearest
             copies = reuse.get(patched.value(net), [])[:64] if patched is not None else []
-            listed = " ".join(f"{{{copy}}}" for copy in copies)
+            inverted = reuse.get(patched.value(net) ^ MASK, [])[:64] if patched is not None else []
+            listed = " ".join([f"{{{copy} 0}}" for copy in copies] + [f"{{{copy} 1}}" for copy in inverted])
             return f"register {{{name.split('$')[0]}}} {pin} {{{listed}}}"
         if CLOCK_GATE.match(master) or master not in directions or not master.endswith(("_R", "_L", "_SL")):
             return f"pin {{{name}}} {pin}"

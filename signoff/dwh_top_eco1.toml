@@ -1,6 +1,7 @@
 # Release 1.1: the SATURATED register as a functional ECO on release 1.0's
 # final top (flow/eco1.mk). The tile is release 1.0's.
-include = ["signoff/dwh_top_eco1.limits.toml", "signoff/dwh_top.bumps.toml", "signoff/dwh_top_eco1.faults.toml"]
+include = ["signoff/dwh_top_eco1.limits.toml", "signoff/dwh_top.bumps.toml", "signoff/dwh_top_eco1.faults.toml",
+           "signoff/dwh_top_eco1.frozen.toml"]
 design = "build/dwh_top_eco1/src/design.json"
 
 # The top takes about three times the tile's time at sign-off
@@ -29,16 +30,9 @@ sdc = ["constraints/dwh_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dwh_top.shift.sdc"]
 
-# The ECO against release 1.0's final layout. Only what the change needs may
-# differ: the 20 changed register and clock gate pins with the cones copied
-# in front of them, the 60 new scan flops on existing gated clock nets, the
-# gates left without a load and removed, the spare cells and the fill that
-# made room for both.
-[frozen]
-start = "build/dwh_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*"]
-reason = "release 1.1's ECO cells, flops and spares, and the fill moved for them"
+# The ECO against release 1.0's final layout: signoff/dwh_top_eco1.frozen.toml,
+# written by make eco1-frozen from the ECO stage's record, lets only the new
+# flops, the spares and the removed gates differ.
 
 [[inserted]]
 hold = { scan_en = 0, "dwh_tile/scan_in*" = 0 }

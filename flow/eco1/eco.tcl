@@ -312,80 +312,6 @@ proc spread {fixed} {
 }
 spread [dict create]
 
-# Nearest copies
-# A cone input on a register with buffered copies, such as a reset, takes the
-# copy whose driver lies nearest the new cell, not the register's own net.
-set copies_taken 0
-foreach choice $copy_choices {
-  lassign $choice inst pin copies
-  lassign [dict get $place [$inst getName]] x y
-  set iterm [$inst findITerm $pin]
-  set best [list [expr {1e18}] [$iterm getNet]]
-  foreach candidate [concat [list [[$iterm getNet] getName]] $copies] {
-    set net [$block findNet $candidate]
-    if {$net eq "NULL"} {
-      set net [$block findNet [db_name $candidate]]
-    }
-    if {$net eq "NULL"} {
-      error "eco: no net $candidate in the database"
-    }
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        lassign [inst_center [$other getInst]] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < [lindex $best 0]} {
-          set best [list $distance $net]
-        }
-      }
-    }
-  }
-  set net [lindex $best 1]
-  if {$net ne [$iterm getNet]} {
-    touch [$iterm getNet]
-    $iterm disconnect
-    connect $inst $pin $net
-    incr copies_taken
-  }
-}
-puts "eco: $copies_taken cone inputs moved to nearer copies of their register"
-
-# Split loads
-# Where new cells read a start net at two pins or more, one new buffer beside
-# them takes those pins, so the start net gains one pin and its own timing
-# barely moves. The start nets stay held in the repair below, and the new
-# nets behind these buffers are the repair's to mend.
-set split_loads [dict create]
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {![dict exists $start_nets [$net getName]]} continue
-    dict lappend split_loads [$net getName] $iterm
-  }
-}
-set splits 0
-dict for {net_name iterms} $split_loads {
-  if {[llength $iterms] < 2} continue
-  set net [$block findNet $net_name]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${prefix}split_$splits"]
-  set split_net [odb::dbNet_create $block "${prefix}split_${splits}_net"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $split_net
-  touch $net
-  touch $split_net
-  set points {}
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $split_net
-    lappend points [dict get $place [[$iterm getInst] getName]]
-  }
-  dict set place [$buffer getName] [mean_of $points]
-  dict set is_new [$buffer getName] 1
-  lappend new_insts $buffer
-  incr splits
-}
-puts "eco: $splits start nets split for their new loads"
-
 # Clocks of the new registers
 # Each takes the leaf net of the nearest register behind the same clock gate,
 # so the tree keeps its buffers and only gains a sink.
@@ -455,6 +381,123 @@ foreach entry $eco_registers {
   connect [dict get $new_register_insts $name] CLK $leaf
   lappend clock_report [format "%-40s %-34s leaf %s (%s)" $full_name $gate [$leaf getName] [$neighbour getName]]
 }
+
+# The gate that drives a new flop's D sits by the flop, so that a late input
+# such as the core reset's branch meets it there, and the rest spread.
+foreach entry $eco_registers {
+  lassign $entry name full_name master data_ref gate
+  set full_name [db_name $full_name]
+  set data_net [[[$block findInst $full_name] findITerm D] getNet]
+  foreach iterm [$data_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[dict exists $is_new [$driver getName]] && ![regexp {^(SDFH|DFFH)} [[$driver getMaster] getName]]} {
+      dict set place [$driver getName] [dict get $place $full_name]
+      dict set fixed_registers [$driver getName] 1
+    }
+  }
+}
+collect_anchors
+spread $fixed_registers
+
+# Nearest copies
+# A cone input on a register with buffered copies, such as a reset, takes the
+# copy whose driver lies nearest the new cell, not the register's own net. A
+# copy of the opposite sense comes through one new inverter for each such
+# copy, next to the cells that it feeds.
+set copies_taken 0
+set inverters [dict create]
+foreach choice $copy_choices {
+  lassign $choice inst pin copies
+  lassign [dict get $place [$inst getName]] x y
+  set iterm [$inst findITerm $pin]
+  set best [list [expr {1e18}] [$iterm getNet] 0]
+  foreach candidate [concat [list [list [[$iterm getNet] getName] 0]] $copies] {
+    lassign $candidate candidate_name inverted
+    set net [$block findNet $candidate_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [db_name $candidate_name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $candidate_name in the database"
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [inst_center [$other getInst]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < [lindex $best 0]} {
+          set best [list $distance $net $inverted]
+        }
+      }
+    }
+  }
+  lassign $best distance net inverted
+  if {$inverted} {
+    set key [$net getName]
+    if {![dict exists $inverters $key]} {
+      set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "${prefix}inv_[dict size $inverters]"]
+      set inverted_net [odb::dbNet_create $block "${prefix}inv_[dict size $inverters]_net"]
+      [$inverter findITerm A] connect $net
+      [$inverter findITerm Y] connect $inverted_net
+      touch $net
+      touch $inverted_net
+      dict set inverters $key [list $inverter $inverted_net {}]
+      lappend new_insts $inverter
+      dict set is_new [$inverter getName] 1
+    }
+    lassign [dict get $inverters $key] inverter inverted_net points
+    dict set inverters $key [list $inverter $inverted_net [concat $points [list [list $x $y]]]]
+    set net $inverted_net
+  }
+  if {$net ne [$iterm getNet]} {
+    touch [$iterm getNet]
+    $iterm disconnect
+    connect $inst $pin $net
+    incr copies_taken
+  }
+}
+dict for {key entry} $inverters {
+  lassign $entry inverter inverted_net points
+  dict set place [$inverter getName] [mean_of $points]
+}
+puts "eco: $copies_taken cone inputs moved to nearer copies of their register, [dict size $inverters] through new inverters"
+
+# Split loads
+# Where new cells read a start net at two pins or more, one new buffer beside
+# them takes those pins, so the start net gains one pin and its own timing
+# barely moves. The start nets stay held in the repair below, and the new
+# nets behind these buffers are the repair's to mend.
+set split_loads [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {![dict exists $start_nets [$net getName]]} continue
+    dict lappend split_loads [$net getName] $iterm
+  }
+}
+set splits 0
+dict for {net_name iterms} $split_loads {
+  if {[llength $iterms] < 2} continue
+  set net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${prefix}split_$splits"]
+  set split_net [odb::dbNet_create $block "${prefix}split_${splits}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  touch $net
+  touch $split_net
+  set points {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $split_net
+    lappend points [dict get $place [[$iterm getInst] getName]]
+  }
+  dict set place [$buffer getName] [mean_of $points]
+  dict set is_new [$buffer getName] 1
+  lappend new_insts $buffer
+  incr splits
+}
+puts "eco: $splits start nets split for their new loads"
 
 collect_anchors
 spread $fixed_registers
