@@ -69,8 +69,16 @@ run change                                                  setup SS hold FF  re
 4   correction moved to the fabric side, post-route repair  \-       \-       repair moved start cells; fill put back over them; stopped
 5   repair before the route with start cells held           \-       \-       hold repair on estimates added 4,845 buffers; stopped
 6   count at production, no hold repair before the route    -48.1    +5.4     repair buffered the core reset's tree; a release path 48 ps late
-7   start nets held too; cone inputs on the nearest copy     see below
+7   start nets held too; cone inputs on the nearest copy    -64.8    +7.5     the new gates load the core reset's branch
+8   new loads on a start net split behind one new buffer    -99.5    +7.2     the branch's own wire (47 fF) stays
+9   new flops at their clock neighbour, gates spread        -132.8   +7.7     the same branch; functional checks below
+10  inverted copies of a register's net taken as well       -133.2   +7.7     run in a second folder, not kept
+11  the gate in front of a new flop placed by the flop      \-       \-       stopped at placement (-281.0 ps on estimates)
+12  layout nets of the old cones never reused               -157.5   +8.2     proved equal to the patched synthesis
 === ======================================================= ======== ======== ==========
+
+Runs 1 to 6 ran with scripts that were not yet committed, on top of commit
+8e1e71f; their changes are in commits 6e22d87 and 1c5b609.
 
 Before the ECO, release 1.0's final database reads setup +5.7 ps at SS and
 hold +8.2 ps at FF in the stage's own extraction.
@@ -93,3 +101,69 @@ on run 4 it added 755 ties behind the spares' shared ties and moved start
 cells by up to 0.1 um, so it is off for the ECO (``ECO1_REPAIR_ROUNDS``
 = 0), the spares have a tie each, and the repair runs before the route with
 the start cells, and from run 7 the start nets, held.
+
+What runs 7 to 9 show
+---------------------
+
+From run 7 on, the late paths all end at the snapshot copy of the count in
+the crossing, ``u_cdc.snap_saturated``, and start at the core reset
+register ``ctl_rst_n``. The copy is reset like ``CYCLES`` and ``CONTRIB``
+(the bench shows that a core reset between the two copies of a snapshot
+must leave all three at 0), so its D is the count gated by the core reset,
+and the new gates hang on a branch of the reset's buffer tree that arrives
+at about 1,040 ps of the 1,280 ps required. Splitting the new loads behind
+one buffer and moving the flops and their gates next to the existing
+snapshot flops have not brought the branch's own wire (47 to 53 fF, 212 to
+236 ps of slew) back. The path is open::
+
+    ctl_rst_n$_DFF_P_/QN -> ... rebuffer190648/Y (4 loads, 52.9 fF, 236 ps slew)
+      -> eco1_split_48/Y -> eco1_109073/Y (AND2x2) -> u_cdc.snap_saturated[4]/D
+    slack -132.8 ps at SS (run 9)
+
+Checks on the database of run 9
+-------------------------------
+
+A partial sign-off (lock, design, size, structure, frozen, placement,
+crossings, equiv; sign-off excerpts) passed six groups and failed two:
+
+- equiv: 52 registers' next states differ from the patched synthesis
+  (``fabric_saturated``, all of ``ahb_hrdata``, ``ahb_hresp``,
+  ``ahb_hreadyout``, ``dp_error_first``). The changed-point script on the
+  ECO's netlist gave the cause: a net of the release's old read-path cone
+  (``_028271_``, the decode in front of the refused-address logic) had
+  matched a net of the new cone on all 4,096 random patterns, although the
+  two differ at 0x038, a pattern that random addresses almost never reach.
+  The cone script now never reuses a net of the old cones in front of the
+  changed pins (395 nets), so the read path is copied whole again (542
+  cells in place of 367). Run 12 is the first with this rule.
+- frozen: the check names each removed gate and each flop added to a clock
+  tree. The except list is now written by ``make eco1-frozen`` from the
+  stage's own record, into ``signoff/dwh_top_eco1.frozen.toml``. Removed
+  fill is not reported.
+
+Our own equivalence run on the same netlist (``make eco1-check-equiv-top``)
+ended undecided after 1,800 s, which counts as a failure.
+
+The mutation check of the new lines (``make eco1-mutants``, four states)
+killed 31 of 34 mutants; ``start keeps the carry`` and ``read sum misses
+the carry`` survive, and three are listed as equivalent in the script with
+their reasons. Two-state runs of four of the survivors of an earlier draw
+killed ``sent count not reset`` only.
+
+Not run yet: the full sign-off of ``dwh_top_eco1`` and of the tile beside
+it, ``make eco1-checks`` (scan flush, reset check, flat timing, SLVT,
+gating, floorplan, power), ``make eco1-handoff`` and the release run from a
+clean clone.
+
+Run 12
+------
+
+With the old cones' nets barred from reuse, the stage copied 542 cells,
+added 63 scan flops and 550 spare and tie cells, removed 100 gates and
+touched about 1,000 nets. Its netlist, with the spares left out, is proved
+equal to the patched synthesis register by register by
+``tools/eco_points.py`` (two eqcheck runs, exit 0, 0 points differ, scan
+enable held low). Timing is still open: setup -157.5 ps at SS on the same
+snapshot-copy paths, hold +8.2 ps at FF, no router violation.
+``make eco1-frozen`` wrote the frozen check's list from this run: 63 new
+flops in four groups, 550 spares and ties, 100 removed gates.

@@ -81,3 +81,11 @@ ECO run 4 (post-route repair rounds; stopped on fill overlaps),dwh_top_eco1,8e1e
 ECO run 5 (hold repair before the route; stopped),dwh_top_eco1,8e1e71f,eco,,,,,,,,305697,25_release_1_1_eco.rst
 ECO run 6 (count at production),dwh_top_eco1,8e1e71f,eco,-48.1,,5.4,,0,,,305697,25_release_1_1_eco.rst
 ECO run 7 (start nets held; nearest register copies),dwh_top_eco1,1c5b609,eco,-64.8,,7.5,,0,,,305697,25_release_1_1_eco.rst
+ECO run 8 (new loads split behind one buffer),dwh_top_eco1,faa99c2,eco,-99.5,,7.2,,0,,,305697,25_release_1_1_eco.rst
+ECO run 9 (flops at their clock neighbour),dwh_top_eco1,faa99c2,eco,-132.8,,7.7,,0,,,305697,25_release_1_1_eco.rst
+partial sign-off on run 9 (equiv and frozen fail),dwh_top_eco1,faa99c2,signoff,,,,,,,,305697,25_release_1_1_eco.rst
+equivalence of run 9 with the RTL (undecided after 1800 s),dwh_top_eco1,faa99c2,verify,,,,,,,,305697,25_release_1_1_eco.rst
+ECO run 10 (inverted register copies; second folder),dwh_top_eco1,faa99c2,eco,-133.2,,7.7,,0,,,305697,25_release_1_1_eco.rst
+ECO run 11 (gate by its flop; stopped at placement),dwh_top_eco1,faa99c2,eco,,,,,,,,305697,25_release_1_1_eco.rst
+ECO run 12 (old cones not reused; proved equal to synthesis),dwh_top_eco1,faa99c2,eco,-157.5,,8.2,,0,,,305697,25_release_1_1_eco.rst
+mutants of the new lines (31 of 34 killed; 2 survive),dwh_top_eco1,92ddb57,mutants,,,,,,,,,25_release_1_1_eco.rst

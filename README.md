@@ -135,11 +135,21 @@ Release 1.1 (in progress, `runs/` record 25):
 
 Open for release 1.1:
 
-- the ECO stage does not yet close timing: the last run before this commit
-  left the snapshot copy of the count 65 ps late, on the core reset's
-  branch that the new gates loaded (record 25); the sign-off of
-  `dwh_top_eco1`, our checks on its database, `make eco1-handoff` and the
-  clean release run have not run, so release 1.1 is not tagged;
+- the ECO stage does not yet close timing. From run 7 on, the late paths end
+  at the snapshot copy of the count, whose reset gate hangs on a late branch
+  of the core reset's tree: run 9 left them 133 ps late at SS, the rest of
+  the top as released (record 25);
+- on run 9's database a partial sign-off passed lock, design, size,
+  structure, placement and crossings, and failed equiv (52 registers of the
+  read path and the fabric's copy) and frozen. The equiv failure came from
+  the cone copy reusing a net of the old read path that random patterns
+  could not tell from the new one; the old cones' nets are no longer reused.
+  The frozen check's list of changes is now generated from the ECO's record.
+  Run 12, with both fixes, is proved equal to the patched synthesis by our
+  changed-point script (record 25), and is 158 ps late on the same paths;
+- the full sign-off of `dwh_top_eco1` and the tile beside it, `make
+  eco1-checks`, `make eco1-handoff` and the release run from a clean clone
+  have not run, so release 1.1 is not tagged;
 - two mutants of the new logic survive: the start of a drain keeping the
   registered carry, and the fabric side's sum leaving the carry out. Both
   need a drain whose last beat carries the lower part past 15 and no stall
