@@ -167,3 +167,26 @@ enable held low). Timing is still open: setup -157.5 ps at SS on the same
 snapshot-copy paths, hold +8.2 ps at FF, no router violation.
 ``make eco1-frozen`` wrote the frozen check's list from this run: 63 new
 flops in four groups, 550 spares and ties, 100 removed gates.
+
+Our checks on run 12's database, run one by one with ``make
+eco1-check-NAME`` (the checks of ``make eco1-checks`` that need no sign-off
+parasitics):
+
+=================== ===========================================================
+check               result
+=================== ===========================================================
+scan flush          all 16 chains pass; chain 11 holds 4,612 flops (46 new),
+                    the hclk chain 306 (17 new); spares are in no chain
+reset check         idle checks pass; tile bench 9 runs and top bench 11 runs
+                    pass in four states
+bench checks        11 of 11 runs pass with the white-box checks bound in
+SLVT share          top 13.1%, tile 8.7%, chip 10.1% (limit 35%)
+flops behind gates  top 98.6%, tile 95.2%, chip 99.6% (at least 90%)
+floorplan check     38 passed, 0 failed, on the ECO's final DEF
+=================== ===========================================================
+
+A partial sign-off of run 12 (lock, design, size, structure, equiv,
+placement, frozen) passed equiv (6 of 6), structure, size, design and
+placement. Flat timing, power, the hand-off views, the planted faults and
+the full sign-off need the sign-off's parasitics of the ECO (about an hour)
+and have not run.

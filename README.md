@@ -13,6 +13,9 @@ AHB-Lite registers and drains the results on a 128-bit port.
 
 ![One tile after routing, its pins on the north edge](doc/images/dwh_tile.png)
 
+The ECO of release 1.1 in progress, run 12 (`runs/` record 25), is drawn in
+[doc/images/dwh_top_eco1.png](doc/images/dwh_top_eco1.png).
+
 Both pictures are drawn from the final DEFs (`make doc/images/dwh_tile.png`
 for the tile).
 
@@ -146,7 +149,9 @@ Open for release 1.1:
   could not tell from the new one; the old cones' nets are no longer reused.
   The frozen check's list of changes is now generated from the ECO's record.
   Run 12, with both fixes, is proved equal to the patched synthesis by our
-  changed-point script (record 25), and is 158 ps late on the same paths;
+  changed-point script and by the sign-off's equiv, passes the scan flush,
+  the reset check, the bench checks, SLVT share, gating and the floorplan
+  check, and is 158 ps late on the same paths (record 25);
 - the full sign-off of `dwh_top_eco1` and the tile beside it, `make
   eco1-checks`, `make eco1-handoff` and the release run from a clean clone
   have not run, so release 1.1 is not tagged;
