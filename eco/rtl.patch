@@ -89,18 +89,18 @@ diff -ru a/rtl/dwh_cdc.sv b/rtl/dwh_cdc.sv
      end
    end
  
-@@ -287,9 +292,11 @@
-     if (!rst_n) begin
-       snap_cycles <= '0;
-       snap_contrib <= '0;
-+      snap_saturated <= '0;
-     end else begin
-       snap_cycles <= core_cycles;
-       snap_contrib <= core_contrib;
-+      snap_saturated <= core_saturated;
+@@ -293,4 +298,11 @@
      end
    end
  
++  // The saturation count reads 0 while the drain's copy of the same core
++  // reset is low, so this copy clears with the others through its open gate
++  // and needs no reset gate of its own on the late reset branch here.
++  always_ff @(posedge snap_clk) begin
++    snap_saturated <= core_saturated;
++  end
++
+ endmodule
 diff -ru a/rtl/dwh_drain.sv b/rtl/dwh_drain.sv
 --- a/rtl/dwh_drain.sv
 +++ b/rtl/dwh_drain.sv
@@ -153,7 +153,7 @@ diff -ru a/rtl/dwh_drain.sv b/rtl/dwh_drain.sv
    always_ff @(posedge control_clk) begin
      if (!rst_n) begin
        head_bank <= 4'b0001;
-@@ -200,6 +214,49 @@
+@@ -200,6 +214,50 @@
      end
    end
  
@@ -163,7 +163,8 @@ diff -ru a/rtl/dwh_drain.sv b/rtl/dwh_drain.sv
 +  // drain_ready reaches none of it. The flags are counted in the next cycle
 +  // and added in the one after, the upper twelve bits through a registered
 +  // carry. The count leaves as {upper, carry, lower} and is summed on the
-+  // fabric side, where a read has a whole hclk cycle. The last beat is
++  // fabric side, where a read has a whole hclk cycle. It reads 0 while the
++  // core reset is low, which clears the crossing's copy. The last beat is
 +  // produced at least two cycles before busy falls, so its count lands while
 +  // the control clock still runs.
 +  always_comb begin
@@ -174,7 +175,7 @@ diff -ru a/rtl/dwh_drain.sv b/rtl/dwh_drain.sv
 +  end
 +
 +  assign low_next = {1'b0, saturated_low} + {1'b0, made_count};
-+  assign saturated = {saturated_high, saturated_carry, saturated_low};
++  assign saturated = rst_n ? {saturated_high, saturated_carry, saturated_low} : 17'd0;
 +
 +  always_ff @(posedge control_clk) begin
 +    if (!rst_n) begin

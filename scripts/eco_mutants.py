@@ -90,9 +90,9 @@ MUTANTS = [
     # Snapshot copies
     Mutant("core copy not loaded", "rtl/dwh_cdc.sv",
            "snap_saturated <= core_saturated;", "snap_saturated <= snap_saturated;", [SATURATION]),
-    Mutant("core copy not reset", "rtl/dwh_cdc.sv",
-           "      snap_contrib <= '0;\n      snap_saturated <= '0;\n",
-           "      snap_contrib <= '0;\n", [CORE_RESET]),
+    Mutant("count not cleared in reset", D,
+           "assign saturated = rst_n ? {saturated_high, saturated_carry, saturated_low} : 17'd0;",
+           "assign saturated = {saturated_high, saturated_carry, saturated_low};", [CORE_RESET]),
     Mutant("fabric copy of the live count", "rtl/dwh_cdc.sv",
            "fabric_saturated <= snap_saturated;", "fabric_saturated <= core_saturated;", [SATURATION]),
     Mutant("fabric copy not reset", "rtl/dwh_cdc.sv",
