@@ -138,6 +138,10 @@ def main():
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--rounds", type=int, default=16)
     parser.add_argument("--sweeps", type=int, default=4)
+    parser.add_argument("--ignore", default="",
+                        help="start of the names of candidate cells to leave out, such as spares")
+    parser.add_argument("--expect-equal", action="store_true",
+                        help="fail unless the two netlists are equal at every point, as after an ECO")
     args = parser.parse_args()
     if shutil.which("eqcheck") is None:
         fail("eqcheck is not installed")
@@ -146,6 +150,12 @@ def main():
 
     golden = read_instances(args.golden)
     candidate = read_instances(args.candidate)
+    if args.ignore:
+        dropped = {entry[2] for name, entry in candidate[1].items() if name.startswith(args.ignore)}
+        kept = [statement for index, statement in enumerate(candidate[0]) if index not in dropped]
+        left_out = len(candidate[0]) - len(kept)
+        candidate = read_instances_from(kept)
+        print(f"eco points: {left_out} cells named {args.ignore}* left out of the candidate")
     clock = args.clocks[0]
 
     # Register names carry the synthesis cell type after a '$', which may differ
@@ -195,6 +205,8 @@ def main():
         fail(f"points still differ after {args.rounds} rounds")
 
     print(f"eco points: {len(new)} new registers, {len(changed)} changed points, the rest proved equal")
+    if args.expect_equal and (new or changed):
+        fail(f"the netlists differ: {len(new)} registers only in the golden, points {changed[:5]}")
 
     Path(args.out).write_text(json.dumps({
         "golden": args.golden,
