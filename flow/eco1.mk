@@ -170,6 +170,15 @@ eco1-signoff: eco1 eco1-parasitics
 
 endif
 
+# Proof that the ECO's netlist, spares left out, equals the patched synthesis
+# at every register and port, with the scan enable low
+.PHONY: eco1-proof
+eco1-proof: $(ECO1_GOLDEN)
+	$(MAKE) ECO1_CHECKS=1 TOP_DIR=$(ECO1_DIR) $(ECO1_DIR)/verify/final/dwh_top.equiv.v
+	$(ECO_POINTS) --golden $(ECO1_GOLDEN) --candidate $(ECO1_DIR)/verify/final/dwh_top.equiv.v --top dwh_top \
+	  --lib $(ECO1_LIBS) --clocks clk hclk --work $(ECO1_DIR)/proof --out $(ECO1_DIR)/proof.json \
+	  --threads $(THREADS) --ignore spare_ --expect-equal
+
 # The frozen check's list of what the ECO may change, from the stage's record
 .PHONY: eco1-frozen
 eco1-frozen: $(ECO1_DIR)/final.odb scripts/eco_frozen.py

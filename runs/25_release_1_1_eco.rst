@@ -75,6 +75,8 @@ run change                                                  setup SS hold FF  re
 10  inverted copies of a register's net taken as well       -133.2   +7.7     run in a second folder, not kept
 11  the gate in front of a new flop placed by the flop      \-       \-       stopped at placement (-281.0 ps on estimates)
 12  layout nets of the old cones never reused               -157.5   +8.2     proved equal to the patched synthesis
+13  snapshot copy cleared through its gate (patch f17eb66)  +5.7     +4.3     not equal: a false copy of the drain's reset
+14  register copies only through the tree's buffers         see below
 === ======================================================= ======== ======== ==========
 
 Runs 1 to 6 ran with scripts that were not yet committed, on top of commit
@@ -190,3 +192,49 @@ placement, frozen) passed equiv (6 of 6), structure, size, design and
 placement. Flat timing, power, the hand-off views, the planted faults and
 the full sign-off need the sign-off's parasitics of the ECO (about an hour)
 and have not run.
+
+Resets of the new registers
+---------------------------
+
+The reset probe of record 24 found 108 reset assignments that no check
+catches. Each new register of release 1.1 is either caught by the reset
+check when its reset is left out, or loaded before its first use:
+
+================================= ============================================
+register                          without its reset
+================================= ============================================
+``saturated_low``, ``_high``,     caught: a snapshot before any drain reads an
+``_carry`` (drain)                unknown in the four-state core_reset run
+                                  (mutation check; planted fault
+                                  ``saturated_low_left_unknown``)
+``fabric_saturated`` (crossing)   caught: SATURATED reads unknown right after
+                                  reset in the fabric_reset run
+``made_clipped``, ``made_count``  loaded before use: the drain's control clock
+(drain)                           runs after reset only from a start pulse,
+                                  whose edge clears both, and their values
+                                  reach the count only on later edges
+``snap_saturated`` (crossing)     has no reset: its clock gate is open while
+                                  the core reset is low, and its D, the
+                                  drain's count, reads 0 then, so it loads 0
+                                  at the first edge of every core reset
+================================= ============================================
+
+The last two rows rest on the argument given, not on a run that
+removes the reset; the mutation check lists the two start-branch clears as
+equivalent for the same reason.
+
+Runs 13 and 14
+--------------
+
+With the crossing's copy of the count cleared through its open gate (the
+drain's count reads 0 in reset), the reset's late branch no longer reaches
+the copy, and run 13 met setup at SS with the release's own +5.7 ps, hold
++4.3 ps at FF, no router violation, in the stage's extraction. Its netlist
+was not equal to the patched synthesis: ``make eco1-proof`` (the
+changed-point script with the spares left out and ``--expect-equal``) failed
+on the 17 bits of the snapshot copy and one bit of the count. The cone
+script had offered, as a copy of the drain's reset register, a net that
+matched it on every random pattern but also depends on ``send_left``, whose
+eleven bits are all ones on almost no random pattern. Copies of a register's
+output are now taken only along its own buffers and inverters. Run 14 is the
+first with this rule.

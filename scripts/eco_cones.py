@@ -214,6 +214,9 @@ def main():
 
     reuse = {}
     patched = None
+    layout_by_base = {}
+    layout_instances = {}
+    layout_loads = {}
     if args.layout_netlist:
         layout_instances, layout_inputs = read_netlist(args.layout_netlist)
         layout = Signatures(layout_instances, layout_inputs, directions, functions, {"scan_en": 0})
@@ -251,9 +254,39 @@ def main():
             if not reuse[value]:
                 del reuse[value]
         print(f"eco cones: {len(stale)} nets of the old cones are not reused")
+        layout_loads = {}
+        for load_name, (master, pins) in layout_instances.items():
+            for load_pin, net in pins.items():
+                if directions.get(master, {}).get(load_pin) == "input":
+                    layout_loads.setdefault(net, []).append((load_name, load_pin))
         patched = Signatures(instances, inputs, directions, functions, {"scan_en": 0})
         print(f"eco cones: {len(reuse)} distinct functions among the layout's nets")
     reused = {}
+
+    def tree_copies(base, pin):
+        """Nets that a layout register's pin reaches through buffers and inverters, with their sense."""
+        if not args.layout_netlist:
+            return []
+        name = layout_by_base.get(base)
+        if name is None:
+            return []
+        start = layout_instances[name][1].get(pin)
+        found = []
+        queue = [(start, 0)]
+        seen = {start}
+        while queue and len(found) < 64:
+            net, inverted = queue.pop(0)
+            for load_name, load_pin in layout_loads.get(net, []):
+                master, pins = layout_instances[load_name]
+                if not re.match(r"^(BUF|INV|HB)", master):
+                    continue
+                for out_pin, out_net in pins.items():
+                    if directions[master].get(out_pin) == "output" and out_net and out_net not in seen:
+                        seen.add(out_net)
+                        sense = inverted ^ (1 if master.startswith("INV") else 0)
+                        found.append((out_net, sense))
+                        queue.append((out_net, sense))
+        return found
 
     def edge(net):
         """How the stage finds a net that lies on a cone's edge, or None to copy its driver."""
@@ -268,11 +301,11 @@ def main():
         if SEQUENTIAL.match(master):
             if name in new_set:
                 return f"new_register {{{name.split('$')[0]}}} {pin}"
-            # Buffered copies of a register's output in the layout, such as a
-            # reset tree's branches, from which the stage takes the nearest
-            copies = reuse.get(patched.value(net), [])[:64] if patched is not None else []
-            inverted = reuse.get(patched.value(net) ^ MASK, [])[:64] if patched is not None else []
-            listed = " ".join([f"{{{copy} 0}}" for copy in copies] + [f"{{{copy} 1}}" for copy in inverted])
+            # Copies of a register's output in the layout through buffers and
+            # inverters alone, such as a reset tree's branches, from which the
+            # stage takes the nearest. Only the tree's own cells count: a net
+            # of the same function on random patterns may still differ.
+            listed = " ".join(f"{{{copy} {inverted}}}" for copy, inverted in tree_copies(name.split("$")[0], pin))
             return f"register {{{name.split('$')[0]}}} {pin} {{{listed}}}"
         if CLOCK_GATE.match(master) or master not in directions or not master.endswith(("_R", "_L", "_SL")):
             return f"pin {{{name}}} {pin}"
