@@ -76,7 +76,8 @@ run change                                                  setup SS hold FF  re
 11  the gate in front of a new flop placed by the flop      \-       \-       stopped at placement (-281.0 ps on estimates)
 12  layout nets of the old cones never reused               -157.5   +8.2     proved equal to the patched synthesis
 13  snapshot copy cleared through its gate (patch f17eb66)  +5.7     +4.3     not equal: a false copy of the drain's reset
-14  register copies only through the tree's buffers         see below
+14  register copies only through the tree's buffers         +5.7     +4.3     not equal: a false match of a plain net
+15  patterns biased to ones and zeros as well               see below
 === ======================================================= ======== ======== ==========
 
 Runs 1 to 6 ran with scripts that were not yet committed, on top of commit
@@ -188,8 +189,9 @@ floorplan check     38 passed, 0 failed, on the ECO's final DEF
 =================== ===========================================================
 
 A partial sign-off of run 12 (lock, design, size, structure, equiv,
-placement, frozen) passed equiv (6 of 6), structure, size, design and
-placement. Flat timing, power, the hand-off views, the planted faults and
+placement, frozen) passed all seven, equiv 6 of 6 and frozen 7 of 7 with the
+generated list (100 placement changes and 78 clock-tree changes allowed,
+none other found). Flat timing, power, the hand-off views, the planted faults and
 the full sign-off need the sign-off's parasitics of the ECO (about an hour)
 and have not run.
 
@@ -238,3 +240,12 @@ matched it on every random pattern but also depends on ``send_left``, whose
 eleven bits are all ones on almost no random pattern. Copies of a register's
 output are now taken only along its own buffers and inverters. Run 14 is the
 first with this rule.
+
+Run 14 kept the timing of run 13 and failed the proof on 13 bits of the
+snapshot copy with the same witness (``send_left`` all ones): the false
+match was a plain reused net, not a register copy. Random patterns hit an
+eleven-bit all-ones condition about twice in 4,096. The signatures now take
+4,096 even patterns, 4,096 with each input bit 1 with probability 31/32 and
+4,096 with 1/32, and the near-constant rule reads the even third only. The
+cone script then drops that net (``_070444_``) and reuses a branch of the
+reset tree in its place. Run 15 is the first with these patterns.

@@ -91,3 +91,5 @@ ECO run 12 (old cones not reused; proved equal to synthesis),dwh_top_eco1,faa99c
 mutants of the new lines (31 of 34 killed; 2 survive),dwh_top_eco1,92ddb57,mutants,,,,,,,,,25_release_1_1_eco.rst
 partial sign-off on run 12 (equiv and frozen pass),dwh_top_eco1,83434a8,signoff,,,,,,,,305697,25_release_1_1_eco.rst
 ECO run 13 (copy cleared through its gate; not equal to synthesis),dwh_top_eco1,f17eb66,eco,5.7,,4.3,,0,,,305697,25_release_1_1_eco.rst
+proof of ECO run 13 (fails; 18 points differ),dwh_top_eco1,f17eb66,verify,,,,,,,,305697,25_release_1_1_eco.rst
+ECO run 14 (tree copies only; proof fails on 13 points),dwh_top_eco1,6490189,eco,5.7,,4.3,,0,,,305697,25_release_1_1_eco.rst

@@ -70,17 +70,28 @@ def compile_function(text, inputs):
 
 
 # Signatures
-# Every net of both netlists gets its value over a few thousand random
+# Every net of both netlists gets its value over 12,288 random
 # patterns on the shared edge (registers by name, ports, block and memory
 # pins), so that a net of the patched netlist can be found in the layout as a
 # net that computes the same function. Nets that are nearly constant under
 # random patterns are never matched.
-WIDTH = 4096
+# A third of the patterns are even, a third lean to ones and a third to zeros
+# (each bit 1 with probability 31/32 or 1/32), so that wide conditions such
+# as a counter at all ones are met on many patterns.
+PART = 4096
+WIDTH = 3 * PART
 MASK = (1 << WIDTH) - 1
+PART_MASK = (1 << PART) - 1
 
 
 def edge_value(key):
-    return random.Random(hashlib.sha256(repr(key).encode()).digest()).getrandbits(WIDTH)
+    generator = random.Random(hashlib.sha256(repr(key).encode()).digest())
+    even = generator.getrandbits(PART)
+    ones = ~generator.getrandbits(PART) | ~generator.getrandbits(PART) | ~generator.getrandbits(PART) \
+        | ~generator.getrandbits(PART) | ~generator.getrandbits(PART)
+    zeros = generator.getrandbits(PART) & generator.getrandbits(PART) & generator.getrandbits(PART) \
+        & generator.getrandbits(PART) & generator.getrandbits(PART)
+    return even | ((ones & PART_MASK) << PART) | (zeros << (2 * PART))
 
 
 class Signatures:
@@ -147,8 +158,8 @@ def layout_index(signatures):
     index = {}
     for net in list(signatures.driver):
         value = signatures.value(net)
-        ones = bin(value).count("1")
-        if ones < WIDTH // 50 or ones > WIDTH - WIDTH // 50:
+        ones = bin(value & PART_MASK).count("1")
+        if ones < PART // 50 or ones > PART - PART // 50:
             continue
         index.setdefault(value, []).append((signatures.levels[net], net))
     return {value: [net for level, net in sorted(nets, reverse=True)] for value, nets in index.items()}
