@@ -77,7 +77,7 @@ run change                                                  setup SS hold FF  re
 12  layout nets of the old cones never reused               -157.5   +8.2     proved equal to the patched synthesis
 13  snapshot copy cleared through its gate (patch f17eb66)  +5.7     +4.3     not equal: a false copy of the drain's reset
 14  register copies only through the tree's buffers         +5.7     +4.3     not equal: a false match of a plain net
-15  patterns biased to ones and zeros as well               see below
+15  patterns biased to ones and zeros as well               +5.7     +4.5     proved equal to the patched synthesis
 === ======================================================= ======== ======== ==========
 
 Runs 1 to 6 ran with scripts that were not yet committed, on top of commit
@@ -249,3 +249,23 @@ eleven-bit all-ones condition about twice in 4,096. The signatures now take
 4,096 with 1/32, and the near-constant rule reads the even third only. The
 cone script then drops that net (``_070444_``) and reuses a branch of the
 reset tree in its place. Run 15 is the first with these patterns.
+
+Run 15
+------
+
+The stage copied 530 cells (56 layout nets reused), added 63 scan flops and
+550 spare and tie cells, removed 100 gates and touched 1,351 nets. In the
+stage's extraction setup is +5.7 ps at SS, the release's own worst path,
+hold +4.5 ps at FF, no router violation. ``make eco1-proof`` proved its
+netlist, spares left out, equal to the patched synthesis at every point
+(exit 0, 0 points differ). ``make eco1-frozen`` wrote the list for it (63
+new flops, 550 spares and ties, 100 removed gates).
+
+Not run on run 15 before this record was written: the sign-off (the partial
+run of lock to equiv was started), our checks other than the proof, flat
+timing, power, the hand-off views and the release run from a clean clone.
+The hold figure is below release 1.0's +8.2 ps in the same extraction; the
+sign-off's slack and flat timing have not read it.
+
+CI of commit 6c71c00 (``.ci/run`` on a clean clone, empty HOME) passed in
+3,946 s, beside ECO runs.

@@ -93,3 +93,5 @@ partial sign-off on run 12 (equiv and frozen pass),dwh_top_eco1,83434a8,signoff,
 ECO run 13 (copy cleared through its gate; not equal to synthesis),dwh_top_eco1,f17eb66,eco,5.7,,4.3,,0,,,305697,25_release_1_1_eco.rst
 proof of ECO run 13 (fails; 18 points differ),dwh_top_eco1,f17eb66,verify,,,,,,,,305697,25_release_1_1_eco.rst
 ECO run 14 (tree copies only; proof fails on 13 points),dwh_top_eco1,6490189,eco,5.7,,4.3,,0,,,305697,25_release_1_1_eco.rst
+ECO run 15 (biased patterns; proved equal to synthesis),dwh_top_eco1,c510b2f,eco,5.7,,4.5,,0,,,305697,25_release_1_1_eco.rst
+CI (.ci/run on a clean clone; 3946 s beside ECO runs),dwh_top,6c71c00,ci,,,,,,,,,25_release_1_1_eco.rst

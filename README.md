@@ -13,7 +13,7 @@ AHB-Lite registers and drains the results on a 128-bit port.
 
 ![One tile after routing, its pins on the north edge](doc/images/dwh_tile.png)
 
-The ECO of release 1.1 in progress, run 12 (`runs/` record 25), is drawn in
+The ECO of release 1.1 in progress (`runs/` record 25), is drawn in
 [doc/images/dwh_top_eco1.png](doc/images/dwh_top_eco1.png).
 
 Both pictures are drawn from the final DEFs (`make doc/images/dwh_tile.png`
@@ -138,20 +138,18 @@ Release 1.1 (in progress, `runs/` record 25):
 
 Open for release 1.1:
 
-- the ECO stage does not yet close timing. From run 7 on, the late paths end
-  at the snapshot copy of the count, whose reset gate hangs on a late branch
-  of the core reset's tree: run 9 left them 133 ps late at SS, the rest of
-  the top as released (record 25);
-- on run 9's database a partial sign-off passed lock, design, size,
-  structure, placement and crossings, and failed equiv (52 registers of the
-  read path and the fabric's copy) and frozen. The equiv failure came from
-  the cone copy reusing a net of the old read path that random patterns
-  could not tell from the new one; the old cones' nets are no longer reused.
-  The frozen check's list of changes is now generated from the ECO's record.
-  Run 12, with both fixes, is proved equal to the patched synthesis by our
-  changed-point script and by the sign-off's equiv, passes the scan flush,
-  the reset check, the bench checks, SLVT share, gating and the floorplan
-  check, and is 158 ps late on the same paths (record 25);
+- ECO run 15 (record 25) meets setup at SS with the release's own +5.7 ps
+  and holds +4.5 ps at FF in the stage's extraction, with no router
+  violation, and `make eco1-proof` proves its netlist, spares left out,
+  equal to the patched synthesis. Its hold is below release 1.0's +8.2 ps
+  in the same extraction, and the sign-off's slack and flat timing have not
+  read it. Earlier runs that failed, and why, are in record 25 (a false
+  function match of the cone copy failed the sign-off's equiv on run 9 and
+  the proof on runs 13 and 14);
+- on run 12 a partial sign-off passed lock, design, size, structure,
+  placement, equiv and frozen (with the generated list), and our scan
+  flush, reset check, bench checks, SLVT share, gating and floorplan check
+  passed; these have not been repeated on run 15;
 - the full sign-off of `dwh_top_eco1` and the tile beside it, `make
   eco1-checks`, `make eco1-handoff` and the release run from a clean clone
   have not run, so release 1.1 is not tagged;
