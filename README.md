@@ -153,6 +153,8 @@ Open for release 1.1:
 - the full sign-off of `dwh_top_eco1` and the tile beside it, `make
   eco1-checks`, `make eco1-handoff` and the release run from a clean clone
   have not run, so release 1.1 is not tagged;
+- the sign-off configuration of the ECO has no goals on its size (cells
+  added, nets rerouted) yet;
 - two mutants of the new logic survive: the start of a drain keeping the
   registered carry, and the fabric side's sum leaving the carry out. Both
   need a drain whose last beat carries the lower part past 15 and no stall
