@@ -261,8 +261,10 @@ netlist, spares left out, equal to the patched synthesis at every point
 (exit 0, 0 points differ). ``make eco1-frozen`` wrote the list for it (63
 new flops, 550 spares and ties, 100 removed gates).
 
+On run 15 the scan flush passes through all 16 chains and the reset check
+passes (idle checks, tile bench 9 runs, top bench 11 runs, four states).
 Not run on run 15 before this record was written: the sign-off (the partial
-run of lock to equiv was started), our checks other than the proof, flat
+run of lock to equiv was started), SLVT, gating and the floorplan check (started), flat
 timing, power, the hand-off views and the release run from a clean clone.
 The hold figure is below release 1.0's +8.2 ps in the same extraction; the
 sign-off's slack and flat timing have not read it.

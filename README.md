@@ -149,7 +149,8 @@ Open for release 1.1:
 - on run 12 a partial sign-off passed lock, design, size, structure,
   placement, equiv and frozen (with the generated list), and our scan
   flush, reset check, bench checks, SLVT share, gating and floorplan check
-  passed; these have not been repeated on run 15;
+  passed; on run 15 the scan flush and the reset check pass, and the rest
+  has not been repeated;
 - the full sign-off of `dwh_top_eco1` and the tile beside it, `make
   eco1-checks`, `make eco1-handoff` and the release run from a clean clone
   have not run, so release 1.1 is not tagged;
