@@ -75,7 +75,8 @@ $(TOP_SYNTH)/inputs.sha: $(TOP_RTL) $(TOP_SDC) constraints/dwh_top.common.sdc to
 
 include flow/tile.mk
 -include flow/top.mk
-include flow/eco1.mk
+# The ECO of SATURATED alone on release 1.0's top (flow/eco1.mk, eco/) is kept
+# outside this build. It runs at commit cbffcf8, whose RTL is release 1.0's.
 include flow/metrics.mk
 include flow/ci.mk
 include flow/signoff.mk

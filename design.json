@@ -67,7 +67,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=saturation",
+      "+test=snapshot"
     ],
     "timescale": "1ns/1ps"
   },

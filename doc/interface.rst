@@ -42,7 +42,9 @@ front of the ``drain_data`` flops.
      - in
      - 1
      -
-     - fabric clock, 400 MHz, asynchronous to ``clk``
+     - fabric clock, 400 MHz, asynchronous to ``clk``; it may stop between
+       AHB transfers, the core's phases run on, and the handshakes and
+       ``STATUS`` resume where they stood when it restarts
    * - ``ahb_hresetn``
      - in
      - 1
@@ -221,18 +223,23 @@ cycles. A refusal known from the address phase (size, ``PENDING``,
      - ``SNAP``
      - WO
      - \-
-     - any write takes a snapshot of the counters
+     - any write takes a snapshot of the counters; a write while
+       ``SNAP_PENDING`` is set is accepted, and ``SNAP_PENDING`` clears only
+       once a snapshot taken after that write has returned
    * - 0x030
      - ``CYCLES``
      - RO
      - 0
-     - core cycles of the last compute phase, from its first link accepted
-       to its last accumulator write, at the last snapshot
+     - core cycles of the last compute phase that has ended, at the last
+       snapshot: the rising edges of ``clk`` from the one that transfers the
+       first link beat at the port through the one at which the last
+       accumulator lane is written, both included
    * - 0x034
      - ``CONTRIB``
      - RO
      - 0
-     - contributions written by the last compute phase, at the last snapshot
+     - contributions written by the last compute phase that has ended, at
+       the last snapshot
    * - 0x038
      - ``SATURATED``
      - RO
@@ -242,8 +249,14 @@ cycles. A refusal known from the address phase (size, ``PENDING``,
 
 Counts above the stated ranges (``FILL_COUNT`` up to 4,095, ``DRAIN_COUNT``
 up to 2,047) are not refused and follow the address wrap. A snapshot reports
-the last compute phase that has ended. ``CYCLES`` is 0 after a compute phase
-that wrote nothing.
+the last compute phase that has ended, also while another one runs. After a
+core reset alone a snapshot reports 0 in ``CYCLES`` and ``CONTRIB`` until a
+compute phase has ended, and a compute that the reset cut has not ended.
+``CYCLES`` is 0 after a compute phase that wrote nothing. A snapshot that a
+core reset cuts still returns, during the reset or after it, with the values
+taken either before the reset or after it in all three counters, never a
+mixture. If ``hclk`` is stopped through the reset, it returns once ``hclk``
+runs again.
 
 Saturation count
 ~~~~~~~~~~~~~~~~
@@ -276,9 +289,9 @@ phase has ended and a snapshot has returned. Cases where requests meet:
   it starts, snapshots report the running drain, and after the running drain
   has ended, its final count. The count starts again from 0 when the waiting
   drain starts.
-- A core reset alone clears the count and the core's copy. ``SATURATED``
-  keeps the value of the last snapshot until the next snapshot returns,
-  which reports 0 unless a drain has run since the reset.
+- A core reset alone clears the count. ``SATURATED`` keeps the value of the
+  last snapshot until the next one returns. A snapshot taken after the reset
+  reports 0 unless a drain has run since.
 - A fabric reset alone sets ``SATURATED`` to 0 from the first ``hclk`` cycle
   after ``ahb_hresetn`` rises. The core's count is kept, and the next
   snapshot returns it.
@@ -301,7 +314,8 @@ bit    name         meaning
 3      FILL         a fill phase runs
 4      COMPUTE      a compute phase runs
 5      DRAIN        a drain phase runs
-6      CLEAR        a clear phase runs
+6      CLEAR        a clear phase runs, also the clear that follows a core
+                    reset, together with ``CORE_RESET``
 8      SNAP_PENDING a snapshot has been asked for and has not yet returned
                     (fabric side)
 ====== ============ ==========================================================
@@ -369,7 +383,8 @@ transfer accepted in that window is lost with the rest of the job. A core
 reset alone aborts the running phases, empties the tiles and banks, holds
 every stream port not ready and, once released, runs a clear of 256 cycles.
 Accumulator contents are lost, and the input words that a cut fill was
-writing are unknown, so the host fills again before the next compute. The
+writing are unknown, so the host fills again before the next compute. Every
+other input word keeps its value. The
 fabric side sees ``CORE_RESET`` and, if a command was pending or a phase was
 running, drops the request and sets ``ABORTED``. The core drops its
 ``CORE_RESET`` level at the 279th rising edge of ``clk`` after ``rst_n``
@@ -388,10 +403,12 @@ completes. The transfer registers are not reset, so a command that the core
 samples while the fabric is in reset still gets the values it was written
 with. A request that was raised before the reset may or may not be accepted,
 and ``PENDING`` does not say which. After the reset, the fabric raises no new
-request until the core's acknowledge of the old one has returned low. Until
-the fabric has seen the core's reset level and that acknowledge low, a few
-``hclk`` cycles, ``STATUS`` reads ``CORE_RESET`` set and a ``CMD`` write gets
-an ERROR response. Every other AHB transfer in the first cycle after
+request until the core's acknowledge of the old one has returned low.
+``STATUS`` reads 0x2 for a transfer whose address phase ends at the first or
+second rising edge of ``hclk`` after ``ahb_hresetn`` rises, and a ``CMD``
+write then gets an ERROR response. From the third, its phase bits show the
+core's phases again, and ``CORE_RESET`` clears once the fabric has seen the
+acknowledge of any earlier request low. Every other AHB transfer in the first cycle after
 ``ahb_hresetn`` rises is served.
 
 Tile ports
@@ -428,7 +445,8 @@ port                   dir width function
 
 Link load
    The sequencer sends beat 0 with ``link_last`` low and beat 1 with
-   ``link_last`` high, in that order, in the same or later cycles. The tile
+   ``link_last`` high, in that order, beat 1 in a later cycle than beat 0,
+   not necessarily the next. The tile
    takes the link into its shadow registers on beat 1. The sequencer sends a
    link only to a tile that holds fewer than two links, counting a link from
    its beat 1 until its ``status_retired`` pulse.
@@ -440,8 +458,9 @@ Gather
    consecutive cycles, the first at least four cycles after the request. The
    top drives ``gather_valid`` and ``gather_data`` from a register stage on
    the tile's clock, and without contention the first beat arrives six
-   cycles after the request. The tile sends its next request only after the
-   first beat of the previous one has arrived.
+   cycles after the request. The tile's next request leaves no earlier than
+   the edge after the one at which its input flop captured the first beat of
+   the previous one.
 
 Scatter
    The tile pulses ``scatter_req`` with ``scatter_addr``. The bank
@@ -450,8 +469,9 @@ Scatter
    ``E``, the tile launches beat ``k`` (spin ``k``, accumulator lane layout)
    on ``scatter_data`` at edge ``E+1+k``, for ``k = 0 .. 3``. The top
    captures it one edge later in a register stage on the tile's clock, so
-   the tile's clock must run up to edge ``E+5``. The tile sends its next
-   request only after it has captured the grant. The grant never reaches the
+   the tile's clock must run up to edge ``E+5``. The tile's next request
+   leaves no earlier than edge ``E+1``, the edge after the one at which its
+   input flop captured the grant. The grant never reaches the
    tile's input flop earlier than the third edge after the request leaves the
    tile (bank slot, grant register, input flop), and the tile relies on that.
 

@@ -309,7 +309,10 @@ A tile holds an active link and a shadow link, each with its descriptor, in
 flops. The sequencer loads the next link into the shadow on its beat 1 while
 the active one runs. The shadow becomes active when the active link is done,
 and the tile gathers ahead across that change, so in the steady state it costs
-no cycles. The tile runs the forward use over all slices, then the backward
+no cycles. A link with both uses disabled still holds one of the tile's two
+link places until it retires, after every link loaded before it, so the tile
+can neither load nor gather for the next link until then, and the tile's
+work has a gap. The tile runs the forward use over all slices, then the backward
 use, skipping a disabled use. Its slice order is rotated by its own index. It
 starts at slice ``cfg_index mod Ls`` and wraps, so tiles that start together
 address different banks.
@@ -521,11 +524,19 @@ before a granted contribution is written.
 
 ``link_ready`` is high only during a compute phase while links remain and a
 tile is free. Links beyond ``LINK_COUNT`` are not accepted. ``CYCLES`` counts
-core cycles from the acceptance of the first link beat to the last
-accumulator write of the phase, and is zero if the phase writes nothing.
-``CONTRIB`` counts the contributions written, one per last-lane write. A
-snapshot copies both, as they stand for the last compute phase that has
-ended, into the fabric's registers.
+the rising edges of ``clk`` from the one that transfers the first link beat
+through the one at which the last accumulator lane is written, both
+included, and is zero if the phase writes nothing. ``CONTRIB`` counts the
+contributions written, one per last-lane write. When the phase ends, three
+cycles after its last accumulator write, both counts are copied into the
+counts of the last compute phase that has ended. A core reset clears those,
+and a compute that a reset cuts never ends. A snapshot copies them, with the
+saturation count, into the fabric's registers through the crossing's
+snapshot handshake. No core reset clears that handshake's acknowledge, its
+request synchronizer or the core's copy, and the core takes no snapshot
+while its reset is low. The copy therefore holds from the acknowledge until
+the fabric has seen the acknowledge fall, and a snapshot that a reset cuts
+returns the values of before the reset or of after it, never a mixture.
 
 Fill
 ~~~~
@@ -547,7 +558,7 @@ Beat ``j`` holds complex values ``4j`` to ``4j+3``, so each beat mixes two
 accumulator lanes. The bank writes zero to the word in the cycle after reading
 it, so a word is read once and then free for the next compute.
 
-Release 1.1 adds the saturation count for ``SATURATED``. When the drain
+The drain counts the saturated reals for ``SATURATED`` (release 1.1). When the drain
 produces a beat, the eight clipped flags of its reals are loaded into
 ``made_clipped``. The next cycle counts them, 0 to 8, and the one after adds
 the count to a 4-bit lower part, whose carry is registered and then
@@ -561,8 +572,7 @@ two cycles before ``busy`` falls, so its count lands while the drain's
 control clock still runs. The count sits beside ``CYCLES`` and
 ``CONTRIB`` in the snapshot path: the core's copy loads on the same snapshot
 handshake, and the fabric's copy on the same acknowledge, so the three
-registers always come from one snapshot. The change was made as a
-functional ECO on release 1.0's routed top (section Release 1.1).
+registers always come from one snapshot.
 
 Throughput
 ----------
@@ -1109,29 +1119,14 @@ Release 1.1
 -----------
 
 Release 1.1 adds ``SATURATED`` (section Drain, and the interface
-specification, Saturation count) as a functional ECO on release 1.0's final
-routed top. The tile, the pins, the outline, the power grid and the places
-of the tiles, SRAMs and every other start cell stay as they are. The RTL,
-model and bench changes are patches in ``eco/``, applied to a copy of the
-sources, so ``make signoff`` still builds release 1.0.
+specification, Saturation count), and makes the counter snapshot report the
+last compute phase that has ended and hold across a core reset (section
+Sequencer). Both changes are in the RTL, and ``make signoff`` lays out the
+top anew with release 1.0's flow, floorplan, pins, outline and power grid;
+the tile is unchanged. Release 1.0 is built from its tag.
 
-The ECO stage takes the patched RTL's synthesis and release 1.0's final
-netlist, finds the registers and clock gates whose next state differs with
-the equivalence checker, and copies the fan-in cones of those pins and of
-the new registers into the final database. A cone stops at registers,
-blocks and ports, and earlier wherever the layout already holds a net of the
-same function. Gates left without a load are removed. The new cells are
-placed on free sites near the cells they connect to, with every start cell
-fixed, and repaired with every start cell and net held. Where new cells read
-a start net at several pins, one new buffer takes them, so the start net
-gains one pin. Each new flop is a scan flop clocked from the nearest leaf of
-its own clock gate, and the new flops of a gate join one chain next to a
-chain register of that gate. Spare gates (inverters, NAND2, NOR2, XOR2, AO22
-for a multiplexer, AOI21, OAI21 and scan flops), each with its own tie cell,
-sit beside the register file, the sequencer, the crossings, the drain and
-the fill, about 0.5% of the top's cells. The touched nets are routed again
-incrementally, and the fill taken out for the new cells goes back wherever
-no new cell stands. The sign-off configuration of the ECO freezes ports,
-pins, pin order, outline, placement and clock tree against release 1.0's
-final layout, with the ECO's cells, flops, spares and fill listed as the
-only changes.
+A functional ECO on release 1.0's routed top, which added ``SATURATED``
+alone, is kept in the tree with its patches and scripts (``eco/``,
+``flow/eco1.mk``, ``flow/eco1/``). It runs at the commit that the README
+names and is not part of the build or of CI, since the snapshot repair
+needs new registers in the snapshot path and the top is laid out anew.

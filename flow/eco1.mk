@@ -1,5 +1,6 @@
-# Release 1.1: the SATURATED register as a functional ECO on release 1.0's
-# final routed top, with spare cells. The patches in eco/ apply to a copy of
+# The SATURATED register alone as a functional ECO on release 1.0's final
+# routed top, with spare cells. Kept outside the build: it runs at commit
+# cbffcf8, where the Makefile includes it and the RTL is release 1.0's. The patches in eco/ apply to a copy of
 # the sources, so the released RTL, scripts and rules, and with them release
 # 1.0's databases, stay as they are. The tile does not change.
 #

@@ -37,7 +37,8 @@ module dwh_ahb_regs (
   input  logic [3:0]   status_phase,
   input  logic         status_snap_pending,
   input  logic [31:0]  cycles,
-  input  logic [31:0]  contrib
+  input  logic [31:0]  contrib,
+  input  logic [16:0]  saturated
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4457_4801;
@@ -55,8 +56,9 @@ module dwh_ahb_regs (
   localparam int REG_SNAP        = 11;
   localparam int REG_CYCLES      = 12;
   localparam int REG_CONTRIB     = 13;
+  localparam int REG_SATURATED   = 14;
 
-  localparam logic [15:0] MAPPED   = 16'b0011_1111_1111_0111;
+  localparam logic [15:0] MAPPED   = 16'b0111_1111_1111_0111;
   localparam logic [15:0] WRITABLE = 16'b0000_1111_1111_0010;
 
   logic         access;
@@ -94,6 +96,7 @@ module dwh_ahb_regs (
   logic [31:0]  status_word;
   logic [31:0]  read_word;
   logic         unused_bits;
+  logic [15:0]  saturated_sum;
 
   // Address phase decode
   assign access = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -209,6 +212,9 @@ module dwh_ahb_regs (
                         status_core_reset,
                         status_pending | cmd_commit};
 
+  // The core's saturation count arrives as {upper, carry, lower}.
+  assign saturated_sum = {saturated[16:5] + {11'd0, saturated[4]}, saturated[3:0]};
+
   always_comb begin
     read_word = '0;
     if (select[REG_ID]) read_word = BLOCK_ID;
@@ -222,6 +228,7 @@ module dwh_ahb_regs (
     if (select[REG_DRAIN_COUNT]) read_word[10:0] = drain_count_next;
     if (select[REG_CYCLES]) read_word = cycles;
     if (select[REG_CONTRIB]) read_word = contrib;
+    if (select[REG_SATURATED]) read_word[15:0] = saturated_sum;
   end
 
   assign read_enable = read_access | ~hresetn;

@@ -2,8 +2,8 @@
 // command is carried by a four-phase request and acknowledge, with the
 // command and job fields in transfer registers that the core samples when it
 // acknowledges. Status returns as synchronized levels, and the counters as a
-// snapshot taken by a second handshake. Each side also sees the other side's
-// reset as a level.
+// snapshot taken by a second handshake, which a core reset does not break.
+// Each side also sees the other side's reset as a level.
 module dwh_cdc (
   input  logic         hclk,
   input  logic         hresetn,
@@ -28,6 +28,7 @@ module dwh_cdc (
   output logic         status_snap_pending,
   output logic [31:0]  fabric_cycles,
   output logic [31:0]  fabric_contrib,
+  output logic [16:0]  fabric_saturated,
 
   input  logic         clk,
   input  logic         rst_n,
@@ -47,7 +48,8 @@ module dwh_cdc (
   input  logic         core_startup,
   input  logic [3:0]   core_phase,
   input  logic [31:0]  core_cycles,
-  input  logic [31:0]  core_contrib
+  input  logic [31:0]  core_contrib,
+  input  logic [16:0]  core_saturated
 );
 
   // Fabric side
@@ -72,17 +74,18 @@ module dwh_cdc (
   // Core side
   logic         request_sync;
   logic         snap_request_sync;
+  logic         snap_take_allowed;
   logic         fabric_running;
   logic         request_seen_low;
   logic         ack;
   logic         snap_ack;
   logic         snap_take;
   logic         snap_clk;
-  logic         snap_enable;
   logic         core_reset_level;
   logic [3:0]   phase_level;
   logic [31:0]  snap_cycles;
   logic [31:0]  snap_contrib;
+  logic [16:0]  snap_saturated;
 
   // Transfer registers
   // Not reset: a fabric reset must not change what the core may be sampling.
@@ -209,20 +212,33 @@ module dwh_cdc (
     if (!hresetn) begin
       fabric_cycles <= '0;
       fabric_contrib <= '0;
+      fabric_saturated <= '0;
     end else begin
       fabric_cycles <= snap_cycles;
       fabric_contrib <= snap_contrib;
+      fabric_saturated <= snap_saturated;
     end
   end
 
   // Fabric levels into clk
   dwh_sync #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_sync_requests (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in ({request, snap_request, hresetn}),
-    .sync_out ({request_sync, snap_request_sync, fabric_running})
+    .async_in ({request, hresetn}),
+    .sync_out ({request_sync, fabric_running})
+  );
+
+  // The snapshot request's stages have no reset. A fabric reset clears the
+  // request itself, and they follow it within two clk edges.
+  dwh_sync #(
+    .WIDTH (1)
+  ) u_sync_snap_request (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (snap_request),
+    .sync_out (snap_request_sync)
   );
 
   // Core levels
@@ -264,33 +280,33 @@ module dwh_cdc (
   end
 
   // Snapshot, core side
-  assign snap_take = snap_request_sync & ~snap_ack;
+  // The acknowledge rises when the core takes a snapshot and falls only once
+  // the request has been seen low, which the fabric lowers only after it has
+  // copied the snapshot. It has no reset, so a core reset neither drops it
+  // nor lets the core take again while the fabric may still be copying. No
+  // snapshot is taken while the core reset is low, so a snapshot that a core
+  // reset cuts returns the values of before the reset or of after it.
+  // The snapshot registers load only as the acknowledge rises and have no
+  // reset either: they hold from the acknowledge until the fabric has seen it
+  // fall, and the fabric's own copies are reset.
+  assign snap_take_allowed = rst_n;
+  assign snap_take = snap_request_sync & ~snap_ack & snap_take_allowed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snap_ack <= 1'b0;
-    end else begin
-      snap_ack <= snap_request_sync;
-    end
+    snap_ack <= snap_request_sync & (snap_ack | snap_take_allowed);
   end
-
-  assign snap_enable = snap_take | ~rst_n;
 
   dwh_clock_gate u_snap_gate (
     .clk         (clk),
-    .enable      (snap_enable),
+    .enable      (snap_take),
     .test_enable (scan_en),
     .gated_clk   (snap_clk)
   );
 
   always_ff @(posedge snap_clk) begin
-    if (!rst_n) begin
-      snap_cycles <= '0;
-      snap_contrib <= '0;
-    end else begin
-      snap_cycles <= core_cycles;
-      snap_contrib <= core_contrib;
-    end
+    snap_cycles <= core_cycles;
+    snap_contrib <= core_contrib;
+    snap_saturated <= core_saturated;
   end
 
 endmodule

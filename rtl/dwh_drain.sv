@@ -5,6 +5,8 @@
 // in the same bank, has been turned into beats. Beats leave through a skid
 // register, so the beat sequencing never sees drain_ready. Only the output
 // stage (drain_valid, skid_valid and the output clock gate) depends on it.
+// The reals clipped in each beat are counted as the beat is produced, since
+// the start of the phase, for the SATURATED register.
 module dwh_drain (
   input  logic              clk,
   input  logic              rst_n,
@@ -19,7 +21,8 @@ module dwh_drain (
   input  logic [3:0][479:0] read_data,
   output logic              drain_valid,
   input  logic              drain_ready,
-  output logic [127:0]      drain_data
+  output logic [127:0]      drain_data,
+  output logic [16:0]       saturated
 );
 
   logic         control_clk;
@@ -50,6 +53,15 @@ module dwh_drain (
   logic [127:0] skid_data;
   logic         take;
   logic         offer;
+
+  logic [7:0]   next_clipped;
+  logic [7:0]   made_clipped;
+  logic [3:0]   made_count;
+  logic [3:0]   clipped_count;
+  logic [4:0]   low_next;
+  logic [3:0]   saturated_low;
+  logic [11:0]  saturated_high;
+  logic         saturated_carry;
 
   // Control clock, on from the start pulse until the last beat has left
   assign control_enable = busy | start | ~rst_n;
@@ -137,6 +149,7 @@ module dwh_drain (
     logic [19:0] value;
 
     assign value = head_beat[20*m +: 20];
+    assign next_clipped[m] = ~(value[19:15] == 5'b00000 || value[19:15] == 5'b11111);
     assign next_beat[16*m +: 16] = (value[19:15] == 5'b00000 || value[19:15] == 5'b11111)
                                  ? value[15:0]
                                  : {value[19], {15{~value[19]}}};
@@ -197,6 +210,49 @@ module dwh_drain (
     if (take & offer) begin
       drain_data[63:0] <= skid_select[0] ? skid_data[63:0] : next_beat[63:0];
       drain_data[127:64] <= skid_select[1] ? skid_data[127:64] : next_beat[127:64];
+    end
+  end
+
+  // Saturation count
+  // A beat's clipped flags are taken as it is produced, so the count leads
+  // the port by the beats in the skid and output registers, at most two, and
+  // drain_ready reaches none of it. The flags are counted in the next cycle
+  // and added in the one after, the upper twelve bits through a registered
+  // carry. The count leaves as {upper, carry, lower} and is summed on the
+  // fabric side, where a read has a whole hclk cycle. The last beat is
+  // produced at least two cycles before busy falls, so its count lands while
+  // the control clock still runs.
+  always_comb begin
+    clipped_count = '0;
+    for (int m = 0; m < 8; m++) begin
+      clipped_count = clipped_count + 4'(made_clipped[m]);
+    end
+  end
+
+  assign low_next = {1'b0, saturated_low} + {1'b0, made_count};
+  assign saturated = {saturated_high, saturated_carry, saturated_low};
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      made_clipped <= '0;
+      made_count <= '0;
+      saturated_low <= '0;
+      saturated_high <= '0;
+      saturated_carry <= 1'b0;
+    end else if (start) begin
+      made_clipped <= '0;
+      made_count <= '0;
+      saturated_low <= '0;
+      saturated_high <= '0;
+      saturated_carry <= 1'b0;
+    end else begin
+      made_clipped <= produce ? next_clipped : 8'd0;
+      made_count <= clipped_count;
+      saturated_low <= low_next[3:0];
+      saturated_carry <= low_next[4];
+      if (saturated_carry) begin
+        saturated_high <= saturated_high + 12'd1;
+      end
     end
   end
 

@@ -114,6 +114,10 @@ module dwh_seq (
   logic [16:0]       contrib_low_next;
   logic              contrib_carry;
   logic [31:0]       contrib_count;
+  logic [31:0]       cycles_count;
+  logic [31:0]       contrib_now;
+  logic              ended_clk;
+  logic              ended_enable;
   logic [3:0]        write_done_q;
   logic [2:0]        write_done_count;
 
@@ -370,7 +374,7 @@ module dwh_seq (
   // The counters carry between their halves through a register, so the
   // upper halves may lag by a cycle and are corrected when read.
   assign timer_now = {timer[31:16] + {15'd0, timer_carry}, timer[15:0]};
-  assign contrib = {contrib_count[31:16] + {15'd0, contrib_carry}, contrib_count[15:0]};
+  assign contrib_now = {contrib_count[31:16] + {15'd0, contrib_carry}, contrib_count[15:0]};
   assign contrib_low_next = {1'b0, contrib_count[15:0]} + {14'd0, write_done_count};
 
   always_ff @(posedge counter_clk) begin
@@ -398,22 +402,46 @@ module dwh_seq (
 
   always_ff @(posedge counter_clk) begin
     if (!rst_n) begin
-      cycles <= '0;
+      cycles_count <= '0;
       contrib_count <= '0;
       contrib_carry <= 1'b0;
     end else if (counter_clear[1]) begin
-      cycles <= '0;
+      cycles_count <= '0;
       contrib_count <= '0;
       contrib_carry <= 1'b0;
     end else begin
       if (|write_done_q) begin
-        cycles <= timer_now;
+        cycles_count <= timer_now;
       end
       contrib_count[15:0] <= contrib_low_next[15:0];
       contrib_carry <= contrib_low_next[16];
       if (contrib_carry) begin
         contrib_count[31:16] <= contrib_count[31:16] + 16'd1;
       end
+    end
+  end
+
+  // Counts of the last compute phase that has ended
+  // The running counts are copied when the phase ends, three cycles after
+  // its last accumulator write, so a snapshot taken while a compute runs
+  // reports the one before. A compute that a core reset cuts never ends, and
+  // after the reset both read 0 until one does.
+  assign ended_enable = compute_done | ~rst_n;
+
+  dwh_clock_gate u_ended_gate (
+    .clk         (clk),
+    .enable      (ended_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ended_clk)
+  );
+
+  always_ff @(posedge ended_clk) begin
+    if (!rst_n) begin
+      cycles <= '0;
+      contrib <= '0;
+    end else begin
+      cycles <= cycles_count;
+      contrib <= contrib_now;
     end
   end
 

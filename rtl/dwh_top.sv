@@ -72,6 +72,8 @@ module dwh_top (
   logic [3:0]         status_phase;
   logic               status_snap_pending;
   logic [31:0]        fabric_cycles;
+  logic [16:0]        fabric_saturated;
+  logic [16:0]        drain_saturated;
   logic [31:0]        fabric_contrib;
 
   logic               core_cmd_valid;
@@ -225,7 +227,8 @@ module dwh_top (
     .status_phase        (status_phase),
     .status_snap_pending (status_snap_pending),
     .cycles              (fabric_cycles),
-    .contrib             (fabric_contrib)
+    .contrib             (fabric_contrib),
+    .saturated           (fabric_saturated)
   );
 
   // Crossings
@@ -251,6 +254,7 @@ module dwh_top (
     .status_snap_pending (status_snap_pending),
     .fabric_cycles       (fabric_cycles),
     .fabric_contrib      (fabric_contrib),
+    .fabric_saturated    (fabric_saturated),
     .clk                 (clk),
     .rst_n               (ctl_rst_n),
     .core_reset_early_n  (core_rst_n),
@@ -267,7 +271,8 @@ module dwh_top (
     .core_startup        (core_startup),
     .core_phase          (core_phase),
     .core_cycles         (core_cycles),
-    .core_contrib        (core_contrib)
+    .core_contrib        (core_contrib),
+    .core_saturated      (drain_saturated)
   );
 
   // Sequencer
@@ -371,7 +376,8 @@ module dwh_top (
     .read_data       (drain_read_data),
     .drain_valid     (drain_valid),
     .drain_ready     (drain_ready),
-    .drain_data      (drain_data)
+    .drain_data      (drain_data),
+    .saturated       (drain_saturated)
   );
 
   // Bank slot clocks

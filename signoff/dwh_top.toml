@@ -53,9 +53,14 @@ reason = "core acknowledges, reset-or-clearing and phase levels, synchronized in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.request", "u_cdc.snap_request"]
+from = ["u_cdc.request"]
 gated_by = ["ctl_rst_n"]
-reason = "command and snapshot requests, synchronized into clk; the core's own synchronous reset clears the stages"
+reason = "command request, synchronized into clk; the core's own synchronous reset clears the stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.snap_request"]
+reason = "snapshot request, synchronized into clk by stages that no core reset clears, so that the snapshot handshake runs on across a core reset; a fabric reset clears the request, and the stages follow it"
 
 # ahb_hresetn is the hclk domain's synchronous reset and is timed like the AHB
 # inputs. Only its path into the core's synchronizer crosses.
@@ -73,5 +78,5 @@ reason = "transfer registers, held from the CMD write until the acknowledge retu
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.snap_cycles", "u_cdc.snap_contrib"]
-reason = "counter snapshot, held while the snapshot acknowledge is high and copied by the fabric on the synchronized acknowledge"
+from = ["u_cdc.snap_cycles", "u_cdc.snap_contrib", "u_cdc.snap_saturated"]
+reason = "counter snapshot with the saturation count, loaded only as the core raises the snapshot acknowledge and held until the fabric has seen the acknowledge fall, since no core reset clears the acknowledge or the copy and the core takes no snapshot in reset; the fabric copies it on the synchronized acknowledge while its request is high"

@@ -1,5 +1,6 @@
-# Release 1.1: the SATURATED register as a functional ECO on release 1.0's
-# final top (flow/eco1.mk). The tile is release 1.0's.
+# The SATURATED register alone as a functional ECO on release 1.0's final top
+# (flow/eco1.mk), at the commit that the README names; not part of the build.
+# The tile is release 1.0's.
 include = ["signoff/dwh_top_eco1.limits.toml", "signoff/dwh_top.bumps.toml", "signoff/dwh_top_eco1.faults.toml",
            "signoff/dwh_top_eco1.frozen.toml"]
 design = "build/dwh_top_eco1/src/design.json"
@@ -81,4 +82,4 @@ reason = "transfer registers, held from the CMD write until the acknowledge retu
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.snap_cycles", "u_cdc.snap_contrib", "u_cdc.snap_saturated"]
-reason = "counter snapshot with the saturation count, held while the snapshot acknowledge is high and copied by the fabric on the synchronized acknowledge"
+reason = "counter snapshot with the saturation count, loaded as the core raises the snapshot acknowledge and copied by the fabric on the synchronized acknowledge; a core reset clears the acknowledge and the copy at once, so across a core reset the copy is not held until the fabric has seen the acknowledge fall"

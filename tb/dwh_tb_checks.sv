@@ -163,6 +163,39 @@ module dwh_tile_busy_check (
   end
 endmodule
 
+// Counter snapshot
+// From the core's snapshot until the fabric has seen the acknowledge fall, the
+// fabric may copy the snapshot registers, so none of their bits may change.
+// The fabric may copy while its request is high and the acknowledge is high
+// at the core or in either stage of its synchronizer. A register that
+// changes at a clk edge before which that held is reported. A snapshot taken
+// as the acknowledge rises follows an edge before which it was low in all
+// three places.
+module dwh_snapshot_check (
+  input logic        clk,
+  input logic        snap_request,
+  input logic        snap_ack,
+  input logic        snap_ack_stage1,
+  input logic        snap_ack_stage2,
+  input logic [80:0] snapshot
+);
+  import dwh_tb_pkg::*;
+
+  logic [80:0] snapshot_q;
+  bit          may_copy_q = 1'b0;
+  int          reports = 0;
+
+  always @(posedge clk) begin
+    if (may_copy_q && snapshot !== snapshot_q && reports < 5) begin
+      check_fail($sformatf("%m: snapshot changed from %h to %h while the fabric may copy it", snapshot_q, snapshot));
+      reports++;
+    end
+    snapshot_q = snapshot;
+    may_copy_q = snap_request === 1'b1 &&
+                 (snap_ack !== 1'b0 || snap_ack_stage1 !== 1'b0 || snap_ack_stage2 !== 1'b0);
+  end
+endmodule
+
 bind dwh_clock_gate dwh_gate_reset_check u_reset_check (
   .clk    (clk),
   .enable (enable)
@@ -201,4 +234,13 @@ bind dwh_tile dwh_tile_busy_check u_busy_check (
   .clk         (clk),
   .rst_n       (rst_n),
   .status_busy (status_busy)
+);
+
+bind dwh_cdc dwh_snapshot_check u_snapshot_check (
+  .clk             (clk),
+  .snap_request    (snap_request),
+  .snap_ack        (snap_ack),
+  .snap_ack_stage1 (u_sync_levels.stage1[0]),
+  .snap_ack_stage2 (u_sync_levels.stage2[0]),
+  .snapshot        ({snap_cycles, snap_contrib, snap_saturated})
 );

@@ -20,6 +20,7 @@ package dwh_tb_pkg;
   localparam logic [11:0] REG_SNAP        = 12'h02C;
   localparam logic [11:0] REG_CYCLES      = 12'h030;
   localparam logic [11:0] REG_CONTRIB     = 12'h034;
+  localparam logic [11:0] REG_SATURATED   = 12'h038;
 
   localparam logic [31:0] ID_VALUE = 32'h4457_4801;
 
@@ -69,12 +70,13 @@ package dwh_tb_pkg;
   endfunction
 
   // Gates in front of data registers without a reset: the link port, its
-  // two-entry buffer and broadcast stages, and the transfer registers
-  localparam int UNRESET_GATES = 7;
+  // two-entry buffer and broadcast stages, the transfer registers and the
+  // core's counter snapshot
+  localparam int UNRESET_GATES = 8;
   localparam string UNRESET_GATE_NAMES [UNRESET_GATES] = '{
     "u_link_bcast.u_port_gate.", "u_link_bcast.u_entry0_gate.", "u_link_bcast.u_entry1_gate.",
     "u_link_bcast.u_shared_gate.", "u_link_bcast.u_row0_gate.", "u_link_bcast.u_row1_gate.",
-    "u_cdc.u_transfer_gate."
+    "u_cdc.u_transfer_gate.", "u_cdc.u_snap_gate."
   };
 
   function automatic bit gate_without_reset(string path);
@@ -261,6 +263,16 @@ package dwh_tb_pkg;
         data[32*k+16 +: 16] = 16'(saturate(accumulator[2*index+1], 16));
       end
       return data;
+    endfunction
+
+    // Reals of drain beat j that lie outside 16 bits and are clipped
+    static function int drain_clipped(int accumulator [REALS], int beat);
+      int clipped;
+      clipped = 0;
+      for (int k = 8 * beat; k < 8 * beat + 8; k++)
+        if (accumulator[k] != saturate(accumulator[k], 16))
+          clipped++;
+      return clipped;
     endfunction
 
     // Beat 0, 1 or 2 of a pair of fill words packed end to end, LSB first,
