@@ -73,7 +73,28 @@ set routed_repair_rules        $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {$::env(ROUTED_REPAIR_HOOK) eq ""} {
   error "no hook repairs the routed design"
 }
+
+# Hold at the core clock's data inputs
+# The input budgets count from the register nearest the mean clock arrival
+# ($core_side in the SDC). Flat timing picks that register among the tiles'
+# registers too, and at FF it is clocked about 10 ps before the one that the
+# top picks alone, while the port registers are clocked 35 to 45 ps after
+# either. On the first layout with the snapshot repair, flat timing read hold
+# misses of up to 7.4 ps on 69 link, fill and scan inputs that the top alone,
+# at FF in a session of its own, read at +2.8 ps or more (runs/ record 26).
+# The repair rounds therefore see these inputs' minimum delay 15 ps earlier
+# than the SDC gives it; their setup has 300 ps or more to spare. The SDC's
+# value is set again for the reports.
+set input_hold_pessimism 15
+set core_data_inputs [get_ports {link_valid link_data[*] fill_valid fill_data[*] drain_ready
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+if {![info exists ::core_side] || [llength $core_data_inputs] != 466} {
+  error "eco: the core's input reference or its [llength $core_data_inputs] data inputs are not as the SDC gives them"
+}
+set_input_delay {*}$::core_side -min [expr {-$input_hold_pessimism}] $core_data_inputs
 source $::env(ROUTED_REPAIR_HOOK)
+set_input_delay {*}$::core_side -min 0 $core_data_inputs
 
 check_placement -verbose
 drt::check_drc -output_file $reports/6_2_eco_drc.rpt
