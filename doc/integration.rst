@@ -12,9 +12,9 @@ Hand-off views
 ``make handoff`` builds the views in about 70 minutes, most of it the
 sign-off's extraction of the top, and ``make signoff`` rebuilds both levels
 and signs them off in about four hours (14,411 s in the release run of 1.0
-on a machine of 15 cores and 48 GB, at 8 threads). Release 1.1 changes the
-register file (``SATURATED`` at 0x038) and the top's netlist by an ECO; its
-views are not built yet.
+on a machine of 15 cores and 48 GB, at 8 threads). Release 1.1 adds
+``SATURATED`` at 0x038 and repairs the counter snapshot, with the top laid
+out anew and the tile unchanged; its views are not built yet.
 
 ``make handoff`` builds every view from the final layouts and the sign-off's
 extraction of each level (its parasitics check, run alone on the final

@@ -235,6 +235,11 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/top/image.tcl
 	LEF_FILES='$(TOP_GDS_LEFS)' DEF_FILE=$< IMAGE_FILE=$(abspath $@) \
 	  $(IMAGE_TOOL) flow/top/image.tcl > $(TOP_DIR)/logs/7_final_image.log 2>&1
 
+# The README's picture of the finished top, committed: the layout picture
+# scaled to 1,400 pixels across (ImageMagick)
+doc/images/dwh_top.png: $(TOP_DIR)/final.png
+	convert $< -resize 1400x $@
+
 $(TOP_DIR)/place.png: $(TOP_DIR)/4_place.def flow/top/image.tcl
 	LEF_FILES='$(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)' DEF_FILE=$< IMAGE_FILE=$(abspath $@) \
 	  $(IMAGE_TOOL) flow/top/image.tcl > $(TOP_DIR)/logs/4_place_image.log 2>&1

@@ -95,3 +95,10 @@ proof of ECO run 13 (fails; 18 points differ),dwh_top_eco1,f17eb66,verify,,,,,,,
 ECO run 14 (tree copies only; proof fails on 13 points),dwh_top_eco1,6490189,eco,5.7,,4.3,,0,,,305697,25_release_1_1_eco.rst
 ECO run 15 (biased patterns; proved equal to synthesis),dwh_top_eco1,c510b2f,eco,5.7,,4.5,,0,,,305697,25_release_1_1_eco.rst
 CI (.ci/run on a clean clone; 3946 s beside ECO runs),dwh_top,6c71c00,ci,,,,,,,,,25_release_1_1_eco.rst
+bench on the RTL before the snapshot repair (fails: snapshot and core_reset runs),dwh_top,cbffcf8,bench,,,,,,,,,26_snapshot_repair.rst
+bench with white-box checks after the snapshot repair (12 runs pass),dwh_top,69060c1,bench,,,,,,,,,26_snapshot_repair.rst
+tile rebuilt (DEF equal to release 1.0),dwh_tile,69060c1,layout,18.0,,9.0,,0,18931,,4593,26_snapshot_repair.rst
+tile sign-off with the release bars (SIGNOFF PASS),dwh_tile,69060c1,signoff,18.0,,9.0,,0,18931,3100.4,4593,26_snapshot_repair.rst
+top run 1 with the snapshot repair (flat FF hold -7.4 ps on 69 inputs),dwh_top,69060c1,layout,7.6,0,8.1,,0,107665,17042.8,305697,26_snapshot_repair.rst
+partial sign-off of the top run 1 (lock to equiv and mutants pass),dwh_top,69060c1,signoff,,,,,,,,,26_snapshot_repair.rst
+top run 2 (inputs repaired for hold 15 ps early; flat FF hold +5.2 ps),dwh_top,f6927e4,layout,6.0,0,8.1,,0,108016,17075.1,305697,26_snapshot_repair.rst

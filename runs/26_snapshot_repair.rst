@@ -1,0 +1,111 @@
+Counter snapshot repair, and release 1.1 laid out anew
+======================================================
+
+Two faults of the counter snapshot stood in the design as delivered (release
+1.0's RTL with the release 1.1 patches of ``eco/``):
+
+- a snapshot taken while a compute ran reported that compute, where the
+  interface specification (Registers) says it reports the last compute
+  phase that has ended;
+- a core reset cleared the core's snapshot acknowledge and the snapshot
+  registers at one ``clk`` edge, while the fabric, which still saw the
+  acknowledge high through its two synchronizer stages, could copy them; and
+  after the reset the core could take a new snapshot for a request that the
+  fabric had already been acknowledged for. Either way the fabric could copy
+  a mixture of old bits and new ones.
+
+The repair adds registers to the snapshot path (the counts of the last
+ended compute, 64 flops behind their own clock gate), so it is laid out
+anew with release 1.0's flow rather than as a functional ECO. The release
+1.1 patches are applied to ``rtl/``, ``model/``, ``tb/`` and ``design.json``
+in the same commit; the ECO of ``SATURATED`` alone (record 25) stays in the
+tree, outside the build, and runs at cbffcf8.
+
+The repair (commit 69060c1)
+---------------------------
+
+- ``dwh_seq`` copies the running cycle and contribution counts into the
+  counts of the last ended compute on ``compute_done``, three cycles after
+  the phase's last accumulator write; the core reset clears them.
+- ``dwh_cdc``: the snapshot request has a synchronizer of its own with no
+  reset; ``snap_ack`` has no reset, rises with a snapshot and falls only once
+  the request is seen low; no snapshot is taken while the core reset is low;
+  the snapshot registers (cycles, contributions, saturation count) have no
+  reset and load only as the acknowledge rises.
+- ``dwh_drain`` no longer forces its count to 0 in reset, since no snapshot
+  loads in reset.
+
+Bench (run here, simulator at 2 threads)
+----------------------------------------
+
+``tb/dwh_tb.sv`` compares every snapshot with the last compute phase that
+has ended (0 after a core reset until one ends). The new run
+``+test=snapshot`` makes the case of the fault: 32 site-slices filled,
+compute A of three identity links (48 contributions), compute B that sends
+its first link and withholds the other two, and ``SNAP`` 300 cycles later;
+then a compute cut by a core reset, and a core reset at each of the 35
+cycles after a ``SNAP`` write. ``dwh_snapshot_check`` in
+``tb/dwh_tb_checks.sv`` (``make bench-checks``) reports any snapshot bit that
+changes at a ``clk`` edge before which the fabric's request was high and the
+acknowledge was high at the core or in either synchronizer stage. The core
+reset sweep of ``+test=core_reset`` now expects the values of before or
+after the reset, and both outcomes to occur.
+
+On the RTL before the repair (cbffcf8 with ``eco/rtl.patch``), with the new
+bench and the white-box checks:
+
+- ``+test=snapshot`` failed: ``CONTRIB reads 16 at a snapshot during compute
+  B, expected 48 of compute A``, ``CYCLES reads 176 ..., expected 182``, and
+  five reports of ``snapshot changed from 000000160000000200000 to
+  000000000000000000000 while the fabric may copy it``;
+- ``+test=core_reset`` failed: the white-box check fired at offsets 7, 9 and
+  11, where the fabric returned all three registers as 0 during the reset.
+
+On 69060c1: all 12 runs pass with the white-box checks (``make
+bench-checks``), the four-state reset check passes (9 tile and 12 top runs),
+and ``make model-test`` passes. In ``+test=snapshot`` 29 of the 35 resets
+returned the values of before the reset and 6 those of after.
+
+A partial sign-off of the top on the first layout (``--only lock, design,
+bench, coverage, mutants, size, structure, equiv``) passed each of them; the
+mutants check has the same six survivors as release 1.0 (19, 22, 90, 92, 95,
+105).
+
+Layouts
+-------
+
+The tile's sources are unchanged. ``make gds-tile abstract-tile`` at 8
+threads rebuilt it in 20 minutes, and its final DEF hashes to release 1.0's
+(``a9e9aaec...``, record 25). Its sign-off with the release bars passed:
+``SIGNOFF PASS dwh_tile: 29 passed`` (faults 5 of 5, record 18 of 18).
+
+Top, run 1 (69060c1), ``make gds-top`` at 8 threads, 22 minutes: 107,665
+cells, setup +7.6 ps at SS, hold +8.1 ps at FF in the flow, no router
+violation. Flat timing (``make flat-timing``) on the sign-off's extraction
+then read FF hold -7.4 ps (TNS -97.0 ps) on 69 inputs: 50 ``fill_data``, 18
+``link_data`` and ``scan_in[0]``. The input budgets count from the register
+nearest the mean clock arrival. Flat timing picks it among the tiles'
+registers as well, 10.2 ps earlier at FF (322.9 against 333.1 ps) than the
+top picks alone, and the port registers are clocked 35 to 45 ps after it.
+The top alone, at FF in a session of its own with the same parasitics, read
+these paths at +2.8 ps, 5 ps below the flow's two-corner session. The full
+sign-off started on this layout was stopped after 12 minutes, since its
+faults check runs flat timing on a clean copy.
+
+Top, run 2 (f6927e4): the routed repair sees the 466 stream and scan inputs'
+minimum delay 15 ps earlier and restores the SDC's value for its reports.
+The repair stage and finish took 13 minutes: 761 cells added by the repair
+(410 in run 1), 108,016 cells, setup +6.0 ps at SS, hold +8.1 ps at FF in
+the flow, no router violation. The top alone at FF reads +8.1 ps in a
+session of its own. Flat timing on the sign-off's parasitics: SS setup +6.9
+ps and hold +7.8 ps, FF hold +5.2 ps, in both modes. The final DEF hashes
+to ``544340163db6...``.
+
+The sign-off's extraction of each top layout came from a run of its
+parasitics check alone, stopped once both SPEF files had been written (3
+minutes), to leave memory for the full run, whose own parasitics check
+extracts again.
+
+On run 2: scan flush of all 16 chains (15 of 4,573 to 4,574 flops, one of
+306), the floorplan check (38 passed), SLVT share and flops behind clock
+gates pass.

@@ -13,46 +13,59 @@ AHB-Lite registers and drains the results on a 128-bit port.
 
 ![One tile after routing, its pins on the north edge](doc/images/dwh_tile.png)
 
-The ECO of release 1.1 in progress (`runs/` record 25), is drawn in
-[doc/images/dwh_top_eco1.png](doc/images/dwh_top_eco1.png).
-
-Both pictures are drawn from the final DEFs (`make doc/images/dwh_tile.png`
-for the tile).
+Both pictures are drawn from the final DEFs (`make doc/images/dwh_top.png`,
+`make doc/images/dwh_tile.png`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
+## Releases
+
+- The RTL is release 1.1: release 1.0 with `SATURATED` (0x038, the count of
+  reals that the drain clipped) and the repaired counter snapshot, which
+  reports the last compute phase that has ended and holds across a core
+  reset (interface specification, Registers and Saturation count). `make
+  signoff` lays out both levels from it. The tile is release 1.0's, its DEF
+  byte for byte; the top is laid out anew with release 1.0's flow,
+  floorplan, pins and power grid (`runs/` record 26). Release 1.1 is not
+  tagged (see Open).
+- Release 1.0 is commit 28eec3c, tag `v1.0`; `make signoff` at that tag
+  builds it (`runs/` record 23).
+- The functional ECO that added `SATURATED` alone to release 1.0's routed
+  top (`eco/`, `flow/eco1.mk`, `flow/eco1/`, `scripts/eco_*.py`,
+  `signoff/dwh_top_eco1*.toml`; `runs/` record 25, drawn in
+  [doc/images/dwh_top_eco1.png](doc/images/dwh_top_eco1.png)) runs at
+  commit cbffcf8 with `make eco1`. It is outside the build and CI and does
+  not carry the snapshot repair.
+
 ## Targets and results
 
-Figures come from the release run of release 1.0: `make handoff` and then
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 28eec3c
-(tag `v1.0`, RTL of 686713e, frozen there), with an empty build folder, on
-8 threads (`runs/` record 23). Both levels gave `SIGNOFF PASS` and every
-script of ours passed; each figure equals that of the earlier clean run of
-f39a0d1 (record 17), whose layouts the rebuild repeats byte for byte. Rows
-that name another run come from it.
+Figures come from the layouts of commit f6927e4, built here with `make
+gds-tile abstract-tile` and `make gds-top` at 8 threads, and from the runs
+on them that `runs/` record 26 lists; release 1.0's come from its release
+run (`runs/` record 23).
 
-| target (specification) | measured | run |
-|---|---|---|
-| core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | tile sign-off, SIGNOFF PASS |
-| core clock at SS, top | setup +9.6 ps at SS, hold +4.9 ps at FF, in both modes, extracted | top sign-off, slack; flow's final report +5.7 / +8.2 ps |
-| core clock, flat across both levels | setup +8.1 ps at SS, hold +1.9 ps at FF, both modes met | `make flat-timing` on the sign-off's parasitics of both levels |
-| fabric clock 400 MHz, asynchronous | crossings bounded by `set_max_delay` with reasons; the crossings check passes | top sign-off, crossings |
-| uncertainty 22 ps setup, 8 ps hold; port budgets | in the SDC of both levels and modes; sdc, constrained and exceptions pass | tile sign-off; early sign-off of the top in CI |
-| SLVT at most 35% of cells | tile 8.7%, top 13.2%, chip 10.1% | `make slvt` on the final netlists |
-| tile utilization 70% | 70.5% | finished tile, floorplan check |
-| channels between tiles at most 12 um | 6 um | floorplan check |
-| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top 0.72% (VDD), 0.85% (VSS) | tile and top sign-off, ir |
-| idle standard-cell power at most 15% of full load | 1.2% (6.0 of 497.7 mW at TT), an estimate from RTL activity | `make power` on the final netlists of both levels |
-| six of twelve tiles at most 58% of full load | 52.9% (295.3 of 557.9 mW at TT), an estimate from RTL activity and the typical-only SRAM model | as above |
-| at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | `make gating` on the final netlists |
-| sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | top testbench `+test=workload`, sign-off bench check |
-| gather request to first beat at most 6 cycles | 6 cycles | specification, gather timing |
-| full scan | tile 4 chains of 1,005 flops; top 16 chains (15 clk chains of 4,566 to 4,567 flops, one hclk chain of 289); every chain flushed on the final netlists | floorplan check, `make scan-tile`, `make scan-top` |
-| about 320,000 cells, 40 SRAMs | 336,344 cells after layout (top 109,172, tile 18,931 x 12) | `make slvt` |
-| sign-off at both levels | tile SIGNOFF PASS (28 passed); top SIGNOFF PASS (30 passed, drc on the 626 windows that the deck reads) | this run; the tile again with its own bench and planted faults from 47006cc (28 passed, `runs/` record 19) |
-| outline at RTL freeze | tile 4,592.8 um2 (goal 4,593), top 305,697 um2 (goal 305,700) | sign-off goals |
+| target (specification) | this build (f6927e4) | release 1.0 (v1.0) | run |
+|---|---|---|---|
+| core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | the same tile | tile sign-off |
+| core clock at SS, top | flow: setup +6.0 ps at SS, hold +8.1 ps at FF; sign-off: not yet read (its run is open) | sign-off +9.6 / +4.9 ps; flow +5.7 / +8.2 ps | top sign-off, slack |
+| core clock, flat across both levels | setup +6.9 ps at SS, hold +5.2 ps at FF, both modes met | +8.1 / +1.9 ps | `make flat-timing` on the sign-off's extraction of both levels |
+| fabric clock 400 MHz, asynchronous | the snapshot crossing has its new reason; the top sign-off of this build has not yet read it | crossings pass | top sign-off, crossings |
+| uncertainty 22 ps setup, 8 ps hold; port budgets | the constraints of release 1.0, unchanged; the top sign-off of this build has not yet read them | sdc, constrained, exceptions pass | top sign-off |
+| SLVT at most 35% of cells | tile 8.7%, top 17.8%, chip 11.6% | 8.7%, 13.2%, 10.1% | `make slvt` on the final netlists |
+| tile utilization 70% | 70.5% | the same tile | floorplan check |
+| channels between tiles at most 12 um | 5.96 to 6.10 um | 6 um | floorplan check |
+| static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top not yet read | top 0.72% (VDD), 0.85% (VSS) | tile and top sign-off, ir |
+| idle standard-cell power at most 15% of full load | not yet measured | 1.2% | `make power` on the final netlists of both levels |
+| six of twelve tiles at most 58% of full load | not yet measured | 52.9% | as above |
+| at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | the same | `make gating` on the final netlists |
+| sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | the same | top testbench `+test=workload` |
+| gather request to first beat at most 6 cycles | 6 cycles | the same | specification, gather timing |
+| full scan | top 16 chains (15 clk chains of 4,573 to 4,574 flops, one hclk chain of 306), tile 4 chains of 1,005; every chain flushed | 4,566 to 4,567 and 289 | `make scan-top`, `make scan-tile`, floorplan check |
+| about 320,000 cells, 40 SRAMs | 335,188 cells (top 108,016, tile 18,931 x 12) | 336,344 | `make slvt` |
+| sign-off at both levels | tile `SIGNOFF PASS` with the release bars (29 passed); top not yet signed off (its run is open) | both `SIGNOFF PASS` with the release bars | `runs/` record 26 |
+| outline at RTL freeze | tile 4,592.8 um2, top 305,697 um2, unchanged | the same | sign-off goals |
 
 The outline at the RTL freeze (commit 686713e) is a tile of 67.77 x 67.77 um
 and a top die of 677.16 x 451.44 um (305,697 um2), with a keep-out of
@@ -67,15 +80,34 @@ its planned size (12 tiles with two CMAC units each, 40 SRAMs), the
 testbench, constraints for both levels and modes, and the layout flow of both
 levels to GDS, with a repair stage on the routed top.
 
-Closed:
+Closed in this build (`runs/` record 26):
+
+- the counter snapshot reports the last compute phase that has ended, also
+  while another one runs, and a core reset neither clears the snapshot
+  while the fabric may copy it nor lets the core take a new one before the
+  fabric has seen the old acknowledge fall; the interface specification and
+  the plan say so, with the ten further points that they left to guess;
+- the bench has a run for each fault (`+test=snapshot`: a snapshot during a
+  compute held open by withheld links, a compute cut by a core reset, a
+  core reset at each of 35 cycles of the snapshot handshake) and a
+  white-box check of the snapshot registers (`make bench-checks`); both
+  fail on the RTL before the repair and pass on it, with the other 11 runs;
+- the four-state reset check (9 tile and 12 top runs), the model test, the
+  scan flush of every chain, the floorplan check (38 items), SLVT share,
+  flops behind gates and flat timing pass on this build;
+- a partial sign-off of the top (lock, design, bench, coverage, mutants,
+  size, structure, equiv) passed on the first layout of the repair, with the
+  same six surviving mutants as release 1.0;
+- the tile, rebuilt, equals release 1.0's and gives `SIGNOFF PASS` with the
+  release bars (29 passed, faults 5 of 5, record 18 of 18).
+
+Closed in release 1.0 (tag `v1.0`):
 
 - release 1.0 is commit 28eec3c, tag `v1.0`: from a clean clone, `make
   handoff` passed every check and `make signoff SIGNOFF_FLAGS=--release`
   gave `SIGNOFF PASS` at both levels (tile 29, top 31 checks passed, planted
   faults 4 of 4 and 3 of 3) with every script of ours passing and the same
-  figures as the table below (`runs/` record 23); the commits after it
-  change only documentation, records, the tile picture and the script that
-  counts the drc windows;
+  figures as release 1.0's column above (`runs/` record 23);
 
 - the RTL is frozen at commit 686713e (see the specification, section RTL
   freeze); CI runs coverage from then on;
@@ -117,60 +149,31 @@ Closed:
 - CI routes both levels, repairs the top and holds the results to
   `signoff/pending`.
 
-Release 1.1 (in progress, `runs/` record 25):
-
-- `SATURATED` (0x038), the count of reals that the drain clipped, is
-  specified in the interface specification (Saturation count) and the plan
-  (Drain), and made as patches in `eco/` to a copy of the sources; the
-  released RTL, bench and rules are unchanged, and release 1.0 rebuilt here
-  from 6d7680f with the records' figures (record 25 holds the DEFs' hashes);
-- with the patches applied, all 11 runs of the top's bench pass (the new
-  `+test=saturation` among them), and `make eco1-mutants` kills 31 of the 34
-  mutants of the new lines; three are listed as equivalent with their
-  reasons, and the two carry mutants below survive;
-- `make eco1` makes the ECO as a scripted stage on release 1.0's final
-  database (changed points proved by the equivalence checker, cones copied,
-  dead gates removed, new cells placed with every start cell fixed, new
-  flops stitched and clocked from their own clock gates, 275 spares with
-  their ties, incremental route, fill) and writes GDS;
-- the tile's drc draws (default and seeds 1 to 4) read all 49 of its windows
-  with no violation (sign-off excerpts).
-
-Open for release 1.1:
-
-- ECO run 15 (record 25) meets setup at SS with the release's own +5.7 ps
-  and holds +4.5 ps at FF in the stage's extraction, with no router
-  violation, and `make eco1-proof` proves its netlist, spares left out,
-  equal to the patched synthesis. Its hold is below release 1.0's +8.2 ps
-  in the same extraction, and the sign-off's slack and flat timing have not
-  read it. Earlier runs that failed, and why, are in record 25 (a false
-  function match of the cone copy failed the sign-off's equiv on run 9 and
-  the proof on runs 13 and 14);
-- on run 12 a partial sign-off passed lock, design, size, structure,
-  placement, equiv and frozen (with the generated list), and our scan
-  flush, reset check, bench checks, SLVT share, gating and floorplan check
-  passed; on run 15 the scan flush and the reset check pass, and the rest
-  has not been repeated;
-- the full sign-off of `dwh_top_eco1` and the tile beside it, `make
-  eco1-checks`, `make eco1-handoff` and the release run from a clean clone
-  have not run, so release 1.1 is not tagged;
-- the sign-off configuration of the ECO has no goals on its size (cells
-  added, nets rerouted) yet;
-- two mutants of the new logic survive: the start of a drain keeping the
-  registered carry, and the fabric side's sum leaving the carry out. Both
-  need a drain whose last beat carries the lower part past 15 and no stall
-  after it, which no run makes yet;
-- two of the new registers, the clipped flags and the beat count, are not
-  found by the reset check when their reset is left out, because their
-  unknown stops the drain's clock in four-state runs; neither the reset
-  check nor the record shows them loaded before use;
-- a make signoff of 28eec3c takes about four hours on this kind of machine
-  (15 cores, 48 GB, 8 threads): 14,411 s in record 23, of which the top's
-  sign-off alone took 204 minutes in record 17; the wall time of each of the
-  top's checks in the release run was not kept.
-
 Open:
 
+- the top's full sign-off of this build has been started (without the
+  release bars, with `--record`) and has not ended; the power ratios have
+  not been measured on this build;
+- release 1.1 is not tagged: the top's sign-off of this build runs without
+  the release bars, because its figures moved and the record must be
+  renewed in a run of its own (`--record`), and `make handoff` and a clean
+  release run have not been made for this build;
+- two mutants of the saturation count's carry survived the ECO's own
+  mutant run at cbffcf8 (`runs/` record 25): the start of a drain keeping
+  the registered carry, and the fabric side's sum leaving the carry out.
+  Both need a drain whose last beat carries the lower part past 15 with no
+  stall after it, which no run makes yet. That run was not repeated on this
+  RTL;
+- two registers of the saturation count, the clipped flags and the beat
+  count, are not found by the reset check when their reset is left out,
+  because their unknown stops the drain's clock in four-state runs; neither
+  the reset check nor a record shows them loaded before use. The snapshot's
+  request synchronizer, acknowledge and registers have no reset by design:
+  they follow the fabric's request, which a fabric reset clears, within
+  three `clk` edges, and the reset check passes with them;
+- a make signoff of 28eec3c took about four hours on this kind of machine
+  (15 cores, 48 GB, 8 threads): 14,411 s in record 23; the wall time of each
+  of the top's checks in that run was not kept;
 - six mutants survive at the top and three in the tile, in the sign-off's
   draw, and no port-level test is known that could catch them. Five change
   only power: a clock gate's enable held open, or left shut in reset, for
