@@ -109,3 +109,26 @@ extracts again.
 On run 2: scan flush of all 16 chains (15 of 4,573 to 4,574 flops, one of
 306), the floorplan check (38 passed), SLVT share and flops behind clock
 gates pass.
+
+Rebuild at 0138c6a and sign-off
+-------------------------------
+
+The build folder of the runs above was lost with its machine, so both
+levels were rebuilt from the committed sources at 0138c6a (8 threads): the
+tile's final DEF hashes to ``a9e9aaec...`` again and the top's to
+``544340163db6...``, equal to run 2. On these layouts:
+
+- tile sign-off with the release bars (``make signoff-tile
+  SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6``): ``SIGNOFF PASS dwh_tile: 29
+  passed`` in 825 s (faults 5 of 5, record 18 of 18), setup +18.0 ps,
+  hold +9.0 ps;
+- ``make power``: idle cells 1.3% of the workload's (6.34 of 499.49 mW),
+  half of the tiles 52.9% of full load (296.18 of 559.49 mW), PASS;
+- ``make flat-timing``: SS hold +7.8 ps, FF hold +5.2 ps, setup met in
+  both modes, as on run 2.
+
+The first full top sign-off (``--record -j 8``) was killed by the kernel
+out of memory after its macros check, 56 minutes in: make had started the
+parasitics check alone beside it again, because the SPEF files of the
+stopped earlier run had been deleted with it, and the two peaked above the
+machine's 47 GB. The full run was started again alone.
