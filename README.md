@@ -57,8 +57,8 @@ run (`runs/` record 23).
 | tile utilization 70% | 70.5% | the same tile | floorplan check |
 | channels between tiles at most 12 um | 5.96 to 6.10 um | 6 um | floorplan check |
 | static IR drop at most 3% (1% tile, 2% top) | tile 0.217%; top not yet read | top 0.72% (VDD), 0.85% (VSS) | tile and top sign-off, ir |
-| idle standard-cell power at most 15% of full load | not yet measured | 1.2% | `make power` on the final netlists of both levels |
-| six of twelve tiles at most 58% of full load | not yet measured | 52.9% | as above |
+| idle standard-cell power at most 15% of full load | 1.3% (6.34 of 499.49 mW) | 1.2% | `make power` on the final netlists of both levels |
+| six of twelve tiles at most 58% of full load | 52.9% (296.18 of 559.49 mW) | 52.9% | as above |
 | at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | the same | `make gating` on the final netlists |
 | sustained workload at least 90% of peak | 96.35% (6,377 cycles against 6,144) | the same | top testbench `+test=workload` |
 | gather request to first beat at most 6 cycles | 6 cycles | the same | specification, gather timing |
@@ -152,8 +152,7 @@ Closed in release 1.0 (tag `v1.0`):
 Open:
 
 - the top's full sign-off of this build has been started (without the
-  release bars, with `--record`) and has not ended; the power ratios have
-  not been measured on this build;
+  release bars, with `--record`) and has not ended;
 - release 1.1 is not tagged: the top's sign-off of this build runs without
   the release bars, because its figures moved and the record must be
   renewed in a run of its own (`--record`), and `make handoff` and a clean
