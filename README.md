@@ -49,10 +49,10 @@ run (`runs/` record 23).
 | target (specification) | this build (f6927e4) | release 1.0 (v1.0) | run |
 |---|---|---|---|
 | core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | the same tile | tile sign-off |
-| core clock at SS, top | flow: setup +6.0 ps at SS, hold +8.1 ps at FF; sign-off: not yet read (its run is open) | sign-off +9.6 / +4.9 ps; flow +5.7 / +8.2 ps | top sign-off, slack |
+| core clock at SS, top | flow: setup +6.0 ps at SS, hold +8.1 ps at FF; the open top sign-off's slack check passed (42 of 42), worst setup +12.8 ps at SS and hold +5.1 ps at FF in its reports | sign-off +9.6 / +4.9 ps; flow +5.7 / +8.2 ps | top sign-off, slack |
 | core clock, flat across both levels | setup +6.9 ps at SS, hold +5.2 ps at FF, both modes met | +8.1 / +1.9 ps | `make flat-timing` on the sign-off's extraction of both levels |
-| fabric clock 400 MHz, asynchronous | the snapshot crossing has its new reason; the top sign-off of this build has not yet read it | crossings pass | top sign-off, crossings |
-| uncertainty 22 ps setup, 8 ps hold; port budgets | the constraints of release 1.0, unchanged; the top sign-off of this build has not yet read them | sdc, constrained, exceptions pass | top sign-off |
+| fabric clock 400 MHz, asynchronous | the snapshot crossing has its new reason; crossings passed (9 of 9) in the open top sign-off | crossings pass | top sign-off, crossings |
+| uncertainty 22 ps setup, 8 ps hold; port budgets | the constraints of release 1.0, unchanged; sdc, constrained, exceptions and clocks passed in the open top sign-off | sdc, constrained, exceptions pass | top sign-off |
 | SLVT at most 35% of cells | tile 8.7%, top 17.8%, chip 11.6% | 8.7%, 13.2%, 10.1% | `make slvt` on the final netlists |
 | tile utilization 70% | 70.5% | the same tile | floorplan check |
 | channels between tiles at most 12 um | 5.96 to 6.10 um | 6 um | floorplan check |
@@ -151,8 +151,11 @@ Closed in release 1.0 (tag `v1.0`):
 
 Open:
 
-- the top's full sign-off of this build has been started (without the
-  release bars, with `--record`) and has not ended;
+- the top's full sign-off of this build (without the release bars, with
+  `--record`, started again at 12:37 after a first attempt ran out of
+  memory) had passed lock to macros, slack, sdc and power and was still
+  running its ir, routing, levels, faults and record checks at this
+  commit;
 - release 1.1 is not tagged: the top's sign-off of this build runs without
   the release bars, because its figures moved and the record must be
   renewed in a run of its own (`--record`), and `make handoff` and a clean
