@@ -132,3 +132,48 @@ out of memory after its macros check, 56 minutes in: make had started the
 parasitics check alone beside it again, because the SPEF files of the
 stopped earlier run had been deleted with it, and the two peaked above the
 machine's 47 GB. The full run was started again alone.
+
+The second full top sign-off (``signoff run signoff/dwh_top.toml --record
+-j 8``, alone) passed every check that it reached. The times are those that
+the command printed, counted from its start:
+
+============ ========== ==========
+check        passed     at (s)
+============ ========== ==========
+lock         2 of 2     0
+size         2 of 2     229
+design       14 of 14   233
+structure    7 of 7     237
+bench        16 of 16   362
+equiv        6 of 6     444
+coverage     3 of 3     444
+rtl          6 of 6     536
+gatesim      24 of 24   1,050
+placement    4 of 4     1,462
+mutants      2 of 2     1,536
+crossings    9 of 9     1,696
+grid         7 of 7     2,196
+lvs          7 of 7     3,382
+drc          3 of 3     7,499
+electrical   13 of 13   9,977
+parasitics   3 of 3     9,991
+slack        42 of 42   9,996
+corners      11 of 11   9,996
+power        4 of 4     11,066
+macros       11 of 11   13,116
+exceptions   3 of 3     16,034
+constrained  19 of 19   16,035
+clocks       16 of 16   16,035
+sdc          21 of 21   16,036
+ir           2 of 2     17,169
+============ ========== ==========
+
+Its timing reports read func setup +12.8 ps at SS and hold +5.1 ps at FF
+(shift hold +7.9 ps at SS and +5.1 ps at FF), and its static drop 0.72% on
+VDD and 0.85% on VSS. The mutants check kept the six survivors of release
+1.0. After 17,169 s it was still in its routing check, which ran one part
+of the die at a time (the tenth part after 4.8 hours), and the levels,
+goals, faults and record checks had not run when the work stopped. The top
+of this build is therefore not signed off, and ``runs/signoff.csv`` keeps
+release 1.0's record. This run took far longer than release 1.0's full run
+(drc 7,499 s against about 3,800 s), and the cause was not found.
