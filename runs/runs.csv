@@ -46,7 +46,7 @@ tile own-port bench,dwh_tile,47006cc,signoff,18.0,0,9.0,,0,18931,3100,4593,19_ti
 planted faults,dwh_tile,db70065,faults,,,,,,,,4593,21_planted_faults.rst
 planted faults,dwh_top,db70065,faults,,,,,,,,305697,21_planted_faults.rst
 hand-off views,dwh_top,78d3aaf,handoff,,,,,,109124,16703,305697,20_handoff_views.rst
-hand-off timing check (CRPR, reset ports),dwh_top,5f8f626,handoff,,,,,,,,305697,22_handoff_timing.rst
+hand-off timing check (CRPR; reset ports),dwh_top,5f8f626,handoff,,,,,,,,305697,22_handoff_timing.rst
 drc draw seed 103,dwh_top,60c622b,drc,,,,,0,,,305697,18_top_drc_draws.rst
 make handoff (release run),dwh_top,28eec3c,handoff,,,,,,109124,16703,305697,23_release_run.rst
 release sign-off,dwh_tile,28eec3c,signoff,18.0,0,9.0,,0,18931,3100,4593,23_release_run.rst
