@@ -2644,6 +2644,21 @@ module dwh_tb;
     return found;
   endfunction
 
+  // Whether the last beat of a drain takes the lower four bits of the
+  // count past 15
+  function automatic bit last_beat_carries(int base, int count);
+    int earlier;
+    int last;
+    earlier = 0;
+    last = 0;
+    for (int i = 0; i < count; i++)
+      for (int beat = 0; beat < 3; beat++) begin
+        earlier += last;
+        last = reference::drain_clipped(accumulator[(base + i) % OUTPUT_WORDS], beat);
+      end
+    return earlier % 16 + last > 15;
+  endfunction
+
   // Waits until the drain of the given order has sent some words
   task automatic wait_drain_words(int order, int words);
     for (int cycle = 0; drain_jobs.size() == 0 || drain_jobs[0].order != order || drain_jobs[0].words_done < words; cycle++) begin
@@ -2776,9 +2791,12 @@ module dwh_tb;
 
 
   // Saturation count of the drain port: none, one and many clipped reals,
-  // with back-pressure, snapshots in mid-drain and a drain that waits
+  // with back-pressure, snapshots in mid-drain, a drain that waits and
+  // drains that end on a carry of the lower count
   task automatic test_saturation();
     logic [383:0] words [$];
+    logic [383:0] all_clipped;
+    logic [383:0] carry_word;
     link_t links [$];
     bit [31:0] status;
     int h [12];
@@ -2902,6 +2920,48 @@ module dwh_tb;
     join
     wait_drain_done();
     drain_stall_percent = 0;
+
+    // The count's last addition leaves its carry in a register that folds
+    // into the upper part at the next control clock edge. When the port
+    // takes the last beat at once, busy falls before that edge, so the
+    // snapshot holds the carry apart and the next drain's start must clear
+    // it. Inputs 88 to 95 go to outputs 400 to 407: every real clipped, a
+    // word whose beats clip 7, 0 and 8 reals, values near the ends, those
+    // first two again, and zeros.
+    for (int k = 0; k < 12; k++)
+      h[k] = k % 2 == 0 ? 40000 : -40000;
+    all_clipped = projected_word(h, 1'b0);
+    h = '{32768, 32768, 32768, 32768, 40000, 40000, 40000, -32768, -32768, -32768, -32768, -32768};
+    carry_word = projected_word(h, 1'b0);
+    words.delete();
+    words.push_back(all_clipped);
+    words.push_back(carry_word);
+    words.push_back(varied_word(1'b0));
+    words.push_back(all_clipped);
+    words.push_back(carry_word);
+    for (int i = 0; i < 3; i++)
+      words.push_back('0);
+    start_fill(88, words);
+    wait_fill_done();
+    links.delete();
+    links.push_back(unit_link(make_descriptor(3, 1'b1, 88, 400, 1'b0, 0, 0)));
+    start_compute(links, 'hFFF, 8);
+    wait_compute_done();
+    check_counters(cycles);
+
+    // carry left at the end, then a drain after it
+    drain_pause = 1'b0;
+    drain_stall_percent = 0;
+    if (!last_beat_carries(400, 2) || !last_beat_carries(403, 2))
+      fail("bench: the last beat of outputs 400 and 401 or 403 and 404 does not carry");
+    drain_range(400, 2);
+    note($sformatf("%0d reals clipped in a drain that ends on a carry", drain_saturated));
+    drain_range(402, 1);
+    note($sformatf("%0d reals clipped in the drain after it", drain_saturated));
+
+    // carry left again, then a drain of no words
+    drain_range(403, 2);
+    drain_range(405, 0);
   endtask
 
   // Run selection and watchdog
