@@ -33,6 +33,7 @@ class Mutant:
     replace: str
     runs: list
     reason: str = ""
+    eco_only: bool = False
 
 
 D = "rtl/dwh_drain.sv"
@@ -90,9 +91,10 @@ MUTANTS = [
     # Snapshot copies
     Mutant("core copy not loaded", "rtl/dwh_cdc.sv",
            "snap_saturated <= core_saturated;", "snap_saturated <= snap_saturated;", [SATURATION]),
+    # The merged RTL resets the count's registers instead of gating its output
     Mutant("count not cleared in reset", D,
            "assign saturated = rst_n ? {saturated_high, saturated_carry, saturated_low} : 17'd0;",
-           "assign saturated = {saturated_high, saturated_carry, saturated_low};", [CORE_RESET]),
+           "assign saturated = {saturated_high, saturated_carry, saturated_low};", [CORE_RESET], eco_only=True),
     Mutant("fabric copy of the live count", "rtl/dwh_cdc.sv",
            "fabric_saturated <= snap_saturated;", "fabric_saturated <= core_saturated;", [SATURATION]),
     Mutant("fabric copy not reset", "rtl/dwh_cdc.sv",
@@ -151,6 +153,8 @@ def check_mutant(root, patch, mutant):
     found = text.count(mutant.find)
     if found != 1:
         return [f"{mutant.path} holds the text {found} times, not once"]
+    if patch is None:
+        return []
     added = added_lines(patch, mutant.path)
     problems = []
     for line in difflib.ndiff(mutant.find.splitlines(), mutant.replace.splitlines()):
@@ -176,7 +180,7 @@ def apply_mutant(folder, mutant):
 
 
 def simulate(sim, folder, plusargs, log, timeout):
-    """One run: 'pass', 'fail' with the first failure, 'hang', or 'no start'."""
+    """One run: 'pass', 'fail' with the first failure, 'no verdict', 'hang', or 'no start'."""
     with open(os.path.join(folder, "design.json")) as handle:
         design = json.load(handle)
     command = sim + MODELS + design["files"] + design["bench"]["files"] + shlex.split(plusargs)
@@ -190,6 +194,8 @@ def simulate(sim, folder, plusargs, log, timeout):
             code = result.returncode
         except subprocess.TimeoutExpired:
             code = None
+        except OSError as error:
+            return "no start", str(error), time.monotonic() - begin
     seconds = time.monotonic() - begin
     with open(log, errors="replace") as handle:
         lines = handle.read().splitlines()
@@ -202,7 +208,7 @@ def simulate(sim, folder, plusargs, log, timeout):
     if failures:
         return "fail", failures[0], seconds
     if code != 0 or not verdicts or verdicts[-1] != "BENCH PASS":
-        return "fail", f"exit {code}, last verdict {verdicts[-1] if verdicts else 'none'}", seconds
+        return "no verdict", f"exit {code}, last verdict {verdicts[-1] if verdicts else 'none'}", seconds
     return "pass", "", seconds
 
 
@@ -213,11 +219,12 @@ def run_mutant(sim, root, work, mutant, runs, limits, keep):
     for plusargs in runs:
         log = os.path.join(folder, re.sub(r"\W+", "_", plusargs).strip("_") + ".log")
         outcome, detail, _ = simulate(sim, folder, plusargs, log, limits[plusargs])
-        if outcome == "no start":
-            row.update(verdict="not run", run=plusargs, detail=f"the run did not start: {detail}")
-            break
-        if outcome in ("fail", "hang"):
+        # Only the bench's own failure kills: a crash or a time-out decides nothing.
+        if outcome == "fail":
             row.update(verdict="killed", run=plusargs, detail=detail)
+            break
+        if outcome != "pass":
+            row.update(verdict="not run", run=plusargs, detail=f"{outcome}: {detail}")
             break
     if mutant.reason and row["verdict"] == "survived":
         row.update(verdict="equivalent", detail=mutant.reason)
@@ -239,6 +246,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".", help="repository with the release's RTL in place")
     parser.add_argument("--patch", default="eco/rtl.patch", help="the release's RTL patch, which names the lines to mutate")
+    parser.add_argument("--current", action="store_true",
+                        help="mutate the root's RTL as it stands, with no patch; mutants of the ECO's RTL alone are left out")
     parser.add_argument("--sim", default=os.environ.get("SIM_COMMAND", ""),
                         help="simulator command without files or plusargs (default: $SIM_COMMAND)")
     parser.add_argument("--work", default="build/eco_mutants", help="scratch folder")
@@ -253,22 +262,27 @@ def main():
     if not sim:
         sys.exit("error: no simulator command; set SIM_COMMAND or give --sim")
     root = os.path.abspath(args.root)
-    if not os.path.isfile(args.patch):
-        sys.exit(f"error: {args.patch}: no such patch")
+    patch = None if args.current else args.patch
+    if patch and not os.path.isfile(patch):
+        sys.exit(f"error: {patch}: no such patch")
     with open(os.path.join(root, "design.json")) as handle:
         listed = json.load(handle)["bench"]["plusargs"]
 
-    mutants = MUTANTS + (EQUIVALENT if args.equivalent else [])
+    known = [mutant for mutant in MUTANTS + EQUIVALENT if not (args.current and mutant.eco_only)]
+    mutants = [mutant for mutant in MUTANTS + (EQUIVALENT if args.equivalent else []) if mutant in known]
     if args.only:
         names = [name.strip() for name in args.only.split(",")]
         unknown = [name for name in names if name not in {mutant.name for mutant in MUTANTS + EQUIVALENT}]
         if unknown:
             sys.exit(f"error: no mutant named {', '.join(unknown)}")
-        mutants = [mutant for mutant in MUTANTS + EQUIVALENT if mutant.name in names]
+        other = [name for name in names if name not in {mutant.name for mutant in known}]
+        if other:
+            sys.exit(f"error: {', '.join(other)}: a mutant of the ECO's RTL alone")
+        mutants = [mutant for mutant in known if mutant.name in names]
     override = [plusargs.strip() for plusargs in args.runs.split(",")] if args.runs else None
     problems = []
     for mutant in mutants:
-        problems += [f"{mutant.name}: {problem}" for problem in check_mutant(root, args.patch, mutant)]
+        problems += [f"{mutant.name}: {problem}" for problem in check_mutant(root, patch, mutant)]
         for plusargs in override or mutant.runs:
             if plusargs not in listed:
                 problems.append(f"{mutant.name}: {plusargs} is not a run of design.json")
