@@ -197,3 +197,13 @@ bench-checks:
 
 # Mutants of an ECO's new logic (scripts/eco_mutants.py), one simulation each
 ECO_MUTANTS_SIM := poppy sim --threads 2 --seed $(SIM_SEED) --top dwh_tb
+
+# The same mutants on the RTL as it stands, outside CI. An empty list runs
+# every mutant that the merged RTL holds.
+SATURATION_MUTANTS ?= start keeps the carry,read sum misses the carry
+SATURATION_MUTANTS_DIR ?= $(TOP_VERIFY)/saturation_mutants
+
+.PHONY: saturation-mutants
+saturation-mutants:
+	SIM_COMMAND='$(ECO_MUTANTS_SIM)' python3 scripts/eco_mutants.py --current --root . \
+	  --work $(SATURATION_MUTANTS_DIR) --jobs 3 $(if $(SATURATION_MUTANTS),--only '$(SATURATION_MUTANTS)')
