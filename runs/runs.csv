@@ -104,3 +104,4 @@ partial sign-off of the top run 1 (lock to equiv and mutants pass),dwh_top,69060
 top run 2 (inputs repaired for hold 15 ps early; flat FF hold +5.2 ps),dwh_top,f6927e4,layout,6.0,0,8.1,,0,108016,17075.1,305697,26_snapshot_repair.rst
 second full top sign-off of the rebuilt layout (27 checks passed to ir; not ended; routing outstanding),dwh_top,0138c6a,signoff,12.8,,5.1,,,108016,,305697,26_snapshot_repair.rst
 tile rebuilt at 0138c6a and signed off with the release bars (SIGNOFF PASS),dwh_tile,0138c6a,signoff,18.0,,9.0,,0,18931,3100.4,4593,26_snapshot_repair.rst
+saturation run with drains ending on a carry (two carry mutants killed),dwh_top,771f703,bench,,,,,,,,,27_saturation_carry.rst

@@ -93,6 +93,11 @@ Closed in this build (`runs/` record 26):
   core reset at each of 35 cycles of the snapshot handshake) and a
   white-box check of the snapshot registers (`make bench-checks`); both
   fail on the RTL before the repair and pass on it, with the other 11 runs;
+- the saturation run ends with drains whose last beat carries the lower
+  part of the count, read at once and followed by another drain. It kills
+  the two carry mutants that survived the ECO's mutant check (start of a
+  drain keeping the carry, register sum leaving it out), run on the RTL as
+  it stands with `make saturation-mutants` (`runs/` record 27);
 - the four-state reset check (9 tile and 12 top runs), the model test, the
   scan flush of every chain, the floorplan check (38 items), SLVT share,
   flops behind gates and flat timing pass on this build;
@@ -163,16 +168,13 @@ Open:
   the release bars, because its figures moved and the record must be
   renewed in a run of its own (`--record`), and `make handoff` and a clean
   release run have not been made for this build;
-- two mutants of the saturation count's carry survived the ECO's own
-  mutant run at cbffcf8 (`runs/` record 25): the start of a drain keeping
-  the registered carry, and the fabric side's sum leaving the carry out.
-  Both need a drain whose last beat carries the lower part past 15 with no
-  stall after it, which no run makes yet. That run was not repeated on this
-  RTL;
 - two registers of the saturation count, the clipped flags and the beat
   count, are not found by the reset check when their reset is left out,
   because their unknown stops the drain's clock in four-state runs; neither
-  the reset check nor a record shows them loaded before use. The snapshot's
+  the reset check nor a record shows them loaded before use. Their two
+  mutants (`flags not reset`, `beat count not reset`) also survive the
+  saturation run, and we take them to be equivalent, unproved (`runs/`
+  record 27). The snapshot's
   request synchronizer, acknowledge and registers have no reset by design:
   they follow the fabric's request, which a fabric reset clears, within
   three `clk` edges, and the reset check passes with them;
@@ -233,6 +235,7 @@ Other entry points:
 | `make equiv-tile`, `make equiv-top` | equivalence of the last netlists with the RTL |
 | `make scan-tile`, `make scan-top`, `make reset-check` | scan flush through every chain; four-state reset check (idle outputs, then both benches from unknown registers) |
 | `make reset-probe` | each reset assignment left out in turn, the reset check run on each copy (about 25 minutes) |
+| `make saturation-mutants` | the saturation count's mutants on the RTL as it stands, each against the saturation run (the two carry mutants by default) |
 | `make bench-checks` | every run of the top's bench with the white-box checks of `tb/dwh_tb_checks.sv` bound into the RTL (clock gates open in reset, reset synchronizer, transfer registers, multiplier operands, tile busy in reset) |
 | `make slvt`, `make gating`, `make power`, `make flat-timing` | our own target scripts |
 | `make check-floorplan` | floorplan and scan rules on both levels |
