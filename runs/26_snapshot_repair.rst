@@ -177,3 +177,58 @@ goals, faults and record checks had not run when the work stopped. The top
 of this build is therefore not signed off, and ``runs/signoff.csv`` keeps
 release 1.0's record. This run took far longer than release 1.0's full run
 (drc 7,499 s against about 3,800 s), and the cause was not found.
+
+
+A third full run (``signoff run signoff/dwh_top.toml --record -j 10``,
+alone, from the tree of 643dc13) ended in::
+
+    SIGNOFF PASS dwh_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+with these checks, the times counted from its start (levels, goals and
+faults from the end of routing):
+
+============ ========== ==========
+check        passed     at (s)
+============ ========== ==========
+lock         2 of 2     0
+size         2 of 2     189
+design       14 of 14   190
+structure    7 of 7     204
+bench        16 of 16   310
+coverage     3 of 3     383
+equiv        6 of 6     395
+rtl          6 of 6     483
+gatesim      24 of 24   997
+crossings    9 of 9     1,037
+mutants      2 of 2     1,163
+placement    4 of 4     1,678
+lvs          7 of 7     5,968
+grid         7 of 7     6,551
+drc          3 of 3     7,379
+electrical   13 of 13   9,692
+parasitics   3 of 3     9,703
+slack        42 of 42   9,707
+corners      11 of 11   9,707
+macros       11 of 11   9,883
+power        4 of 4     10,893
+exceptions   3 of 3     16,556
+constrained  19 of 19   16,556
+clocks       16 of 16   16,556
+sdc          21 of 21   16,558
+ir           2 of 2     17,868
+routing      6 of 6     21,422
+levels       1 of 1     0
+goals        2 of 2     0
+faults       4 of 4     194
+============ ========== ==========
+
+Its record check wrote 19 figures to ``runs/signoff.csv`` and compared none,
+as ``--record`` does: setup +12.8 ps at SS and hold +5.1 ps at FF, 3.154 m
+of signal wire, 72,174 synthesized cells. The routing check found no
+violation, open or short on 116,829 signal nets, and drc read 626 of the
+3,128 windows with no violation. Static drop is 0.72% on VDD and 0.85% on
+VSS. The mutants check kept the six survivors of release 1.0, and the
+planted faults passed 4 of 4. The run took about 21,600 s. For most of its
+last three hours the command ran one tool at a time while the routing
+check's parts waited, and each of those parts took about three minutes
+once started. The top of this build is signed off without the release bars.

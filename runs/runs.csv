@@ -105,3 +105,4 @@ top run 2 (inputs repaired for hold 15 ps early; flat FF hold +5.2 ps),dwh_top,f
 second full top sign-off of the rebuilt layout (27 checks passed to ir; not ended; routing outstanding),dwh_top,0138c6a,signoff,12.8,,5.1,,,108016,,305697,26_snapshot_repair.rst
 tile rebuilt at 0138c6a and signed off with the release bars (SIGNOFF PASS),dwh_tile,0138c6a,signoff,18.0,,9.0,,0,18931,3100.4,4593,26_snapshot_repair.rst
 saturation run with drains ending on a carry (two carry mutants killed),dwh_top,771f703,bench,,,,,,,,,27_saturation_carry.rst
+third full top sign-off of the rebuilt layout (SIGNOFF PASS; 30 passed; record renewed),dwh_top,643dc13,signoff,12.8,,5.1,,0,108016,17075.1,305697,26_snapshot_repair.rst

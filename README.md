@@ -50,14 +50,14 @@ run (`runs/` record 23).
 | target (specification) | this build (f6927e4) | release 1.0 (v1.0) | run |
 |---|---|---|---|
 | core clock 1.35 GHz (740.7 ps) at SS, tile | setup +18.0 ps at SS, hold +9.0 ps at FF, extracted | the same tile | tile sign-off |
-| core clock at SS, top | flow: setup +6.0 ps at SS, hold +8.1 ps at FF; the unfinished top sign-off's slack check passed (42 of 42), worst func setup +12.8 ps at SS and hold +5.1 ps at FF in its reports | sign-off +9.6 / +4.9 ps; flow +5.7 / +8.2 ps | top sign-off, slack |
+| core clock at SS, top | sign-off +12.8 / +5.1 ps (setup at SS, hold at FF, both modes); flow +6.0 / +8.1 ps | sign-off +9.6 / +4.9 ps; flow +5.7 / +8.2 ps | top sign-off, slack |
 | core clock, flat across both levels | setup +6.9 ps at SS, hold +5.2 ps at FF, both modes met | +8.1 / +1.9 ps | `make flat-timing` on the sign-off's extraction of both levels |
-| fabric clock 400 MHz, asynchronous | the snapshot crossing has its new reason; crossings passed (9 of 9) in the unfinished top sign-off | crossings pass | top sign-off, crossings |
-| uncertainty 22 ps setup, 8 ps hold; port budgets | the constraints of release 1.0, unchanged; sdc, constrained, exceptions and clocks passed in the unfinished top sign-off | sdc, constrained, exceptions pass | top sign-off |
+| fabric clock 400 MHz, asynchronous | crossings pass (9 of 9), the snapshot crossing with its new reason | crossings pass | top sign-off, crossings |
+| uncertainty 22 ps setup, 8 ps hold; port budgets | the constraints of release 1.0, unchanged; sdc, constrained, exceptions and clocks pass | sdc, constrained, exceptions pass | top sign-off |
 | SLVT at most 35% of cells | tile 8.7%, top 17.8%, chip 11.6% | 8.7%, 13.2%, 10.1% | `make slvt` on the final netlists |
 | tile utilization 70% | 70.5% | the same tile | floorplan check |
 | channels between tiles at most 12 um | 5.96 to 6.10 um | 6 um | floorplan check |
-| static IR drop at most 3% (1% tile, 2% top) | tile 0.221% (VDD), 0.198% (VSS); top 0.72% (VDD), 0.85% (VSS), ir passed in the unfinished top sign-off | top 0.72% (VDD), 0.85% (VSS) | tile and top sign-off, ir |
+| static IR drop at most 3% (1% tile, 2% top) | tile 0.221% (VDD), 0.198% (VSS); top 0.72% (VDD), 0.85% (VSS) | top 0.72% (VDD), 0.85% (VSS) | tile and top sign-off, ir |
 | idle standard-cell power at most 15% of full load | 1.3% (6.34 of 499.49 mW) | 1.2% | `make power` on the final netlists of both levels |
 | six of twelve tiles at most 58% of full load | 52.9% (296.18 of 559.49 mW) | 52.9% | as above |
 | at least 90% of flops behind clock gates | tile 95.2%, top 98.7%, chip 99.6% | the same | `make gating` on the final netlists |
@@ -65,7 +65,7 @@ run (`runs/` record 23).
 | gather request to first beat at most 6 cycles | 6 cycles | the same | specification, gather timing |
 | full scan | top 16 chains (15 clk chains of 4,573 to 4,574 flops, one hclk chain of 306), tile 4 chains of 1,005; every chain flushed | 4,566 to 4,567 and 289 | `make scan-top`, `make scan-tile`, floorplan check |
 | about 320,000 cells, 40 SRAMs | 335,188 cells (top 108,016, tile 18,931 x 12) | 336,344 | `make slvt` |
-| sign-off at both levels | tile `SIGNOFF PASS` with the release bars (29 passed); top not signed off: its full run passed 27 checks and had not ended (routing, levels, goals, faults, record outstanding) | both `SIGNOFF PASS` with the release bars | `runs/` record 26 |
+| sign-off at both levels | tile `SIGNOFF PASS` with the release bars (29 passed); top `SIGNOFF PASS` without them, with a new record (30 passed, faults 4 of 4) | both `SIGNOFF PASS` with the release bars | `runs/` record 26 |
 | outline at RTL freeze | tile 4,592.8 um2, top 305,697 um2, unchanged | the same | sign-off goals |
 
 The outline at the RTL freeze (commit 686713e) is a tile of 67.77 x 67.77 um
@@ -105,7 +105,11 @@ Closed in this build (`runs/` record 26):
   size, structure, equiv) passed on the first layout of the repair, with the
   same six surviving mutants as release 1.0;
 - the tile, rebuilt, equals release 1.0's and gives `SIGNOFF PASS` with the
-  release bars (29 passed, faults 5 of 5, record 18 of 18).
+  release bars (29 passed, faults 5 of 5, record 18 of 18);
+- the top, rebuilt equal to its run 2, gives `SIGNOFF PASS` in a full run
+  with `--record` (30 passed, planted faults 4 of 4, about 21,600 s at `-j 10`),
+  and `runs/signoff.csv` holds its figures. It ran on the tree of 643dc13,
+  before the saturation run's carry drains were added.
 
 Closed in release 1.0 (tag `v1.0`):
 
@@ -157,17 +161,9 @@ Closed in release 1.0 (tag `v1.0`):
 
 Open:
 
-- the top of this build is not signed off. Its full sign-off (without the
-  release bars, with `--record`, `-j 8`) passed 27 checks, lock to ir
-  (slack 42 of 42, crossings 9 of 9, drc, lvs, power, sdc), in 17,169 s,
-  and was still in its routing check when the work stopped; levels,
-  goals, faults and record had not run, so `runs/signoff.csv` still holds
-  release 1.0's record (`runs/` record 26, `signoff/excerpts/`). A first
-  attempt was killed out of memory beside a second parasitics run;
-- release 1.1 is not tagged: the top's sign-off of this build runs without
-  the release bars, because its figures moved and the record must be
-  renewed in a run of its own (`--record`), and `make handoff` and a clean
-  release run have not been made for this build;
+- release 1.1 is not tagged: the top's record is renewed, but no run of
+  the top with the release bars against it, no `make handoff` and no
+  release run from a clean clone have been made for this build;
 - two registers of the saturation count, the clipped flags and the beat
   count, are not found by the reset check when their reset is left out,
   because their unknown stops the drain's clock in four-state runs; neither
