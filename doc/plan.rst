@@ -525,17 +525,16 @@ before a granted contribution is written.
 ``link_ready`` is high only during a compute phase while links remain and a
 tile is free. Links beyond ``LINK_COUNT`` are not accepted. ``CYCLES`` counts
 the rising edges of ``clk`` from the one that transfers the first link beat
-through the one at which the last accumulator lane is written, both
-included, and is zero if the phase writes nothing. ``CONTRIB`` counts the
-contributions written, one per last-lane write. When the phase ends, three
-cycles after its last accumulator write, both counts are copied into the
-counts of the last compute phase that has ended. A core reset clears those,
-and a compute that a reset cuts never ends. A snapshot copies them, with the
-saturation count, into the fabric's registers through the crossing's
+through the one at which the last accumulator lane is written, both included,
+and is zero if the phase writes nothing. ``CONTRIB`` counts the contributions
+written, one per last-lane write. When the phase ends, both counts are copied
+into the counts of the last compute phase that has ended. A core reset clears
+those, and a compute that a reset cuts never ends. A snapshot copies them,
+with the saturation count, into the fabric's registers through the crossing's
 snapshot handshake. No core reset clears that handshake's acknowledge, its
-request synchronizer or the core's copy, and the core takes no snapshot
-while its reset is low. The copy therefore holds from the acknowledge until
-the fabric has seen the acknowledge fall, and a snapshot that a reset cuts
+request synchronizer or the core's copy, and the core takes no snapshot while
+its reset is low. The copy therefore holds from the acknowledge until the
+fabric has seen the acknowledge fall, and a snapshot that a reset cuts
 returns the values of before the reset or of after it, never a mixture.
 
 Fill

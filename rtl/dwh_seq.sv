@@ -422,8 +422,8 @@ module dwh_seq (
   end
 
   // Counts of the last compute phase that has ended
-  // The running counts are copied when the phase ends, three cycles after
-  // its last accumulator write, so a snapshot taken while a compute runs
+  // When the phase ends, both counts are copied into the counts of the last
+  // compute phase that has ended, so a snapshot taken while a compute runs
   // reports the one before. A compute that a core reset cuts never ends, and
   // after the reset both read 0 until one does.
   assign ended_enable = compute_done | ~rst_n;

@@ -25,8 +25,8 @@ The repair (commit 69060c1)
 ---------------------------
 
 - ``dwh_seq`` copies the running cycle and contribution counts into the
-  counts of the last ended compute on ``compute_done``, three cycles after
-  the phase's last accumulator write; the core reset clears them.
+  counts of the last ended compute on ``compute_done``, when the phase
+  ends; the core reset clears them.
 - ``dwh_cdc``: the snapshot request has a synchronizer of its own with no
   reset; ``snap_ack`` has no reset, rises with a snapshot and falls only once
   the request is seen low; no snapshot is taken while the core reset is low;
